@@ -49,6 +49,11 @@ acceptance, with the data on ``csr_rdata``. A write has no response and takes
 effect at the end of the accepting cycle. Requests may be accepted back to
 back.
 
+While ``rst_n`` is low, ``csr_ready``, ``csr_rvalid`` and ``csr_done`` are
+low. ``xbar_req_valid`` is low from the first clock edge at which ``rst_n`` is
+low, because it leaves a flop. A read response that arrives for a request accepted
+before the reset is ignored.
+
 Bank requests
 ~~~~~~~~~~~~~
 
@@ -94,7 +99,15 @@ goes on. A ``START`` while idle clears ``DONE`` and ``ERROR`` and the completed
 count, copies ``LIST_ADDR`` and ``LIST_LEN`` and sets ``BUSY``. Writes to
 ``LIST_ADDR`` and ``LIST_LEN`` are taken at any time and act at the next
 ``START``. A list of length zero ends at once. At the end of a list ``BUSY``
-falls, ``DONE`` is set and ``csr_done`` pulses in the same cycle.
+falls, ``DONE`` is set and ``csr_done`` pulses in the same cycle. In that cycle
+``STATUS`` already reads ``BUSY`` = 0 and ``DONE`` = 1, so a ``START`` accepted
+in it starts a new list.
+
+All registers other than ``ID`` are zero after reset. ``MATCHES``,
+``MATCH_SPAN`` and ``OUT_COUNT`` read while ``BUSY`` is high may give the
+previous ``RUN``'s value or a partial count of the current one; their values
+are defined once the list has ended. The engine's behaviour, the lane
+arithmetic and the rate are specified in *Engine operation*.
 
 Command lists
 -------------
@@ -329,3 +342,80 @@ other than OKAY, or with an ID other than 0, sets ``ERROR`` and records the
 first such response; a read beat with an error response is not written to the
 bank. ``DONE`` is set once every burst has completed. ``START`` while ``BUSY``
 is ignored.
+
+Concurrent requests
+-------------------
+
+Where two requests meet on one address or resource, the outcome is as follows.
+Where the table says the order is free, a testbench must accept either order,
+and software must not depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests
+     - Outcome
+   * - Requests of the four engines and the refill engine to one bank in the
+       same cycle
+     - The bank grants one request per cycle, round robin among the requesters
+       that want it. A request is accepted only in the cycle of its grant. A
+       request held valid is accepted within five cycles, since at most four
+       other grants of that bank come first. Which requester goes first is
+       free. Requests to different banks do not wait for each other.
+   * - A read and a write of one bank line by different requesters
+     - The read returns the line with every write to it that the bank accepted
+       earlier, and none accepted later. The order of acceptance is free, so
+       software lets a list read a line only after its writer has finished
+       (``DONE`` of the writing list, or of the refill).
+   * - Two writes to one bank line by different requesters
+     - The write accepted last stays. Which one that is is free.
+   * - Reads and writes of one engine
+     - Accepted in the order issued, and a bank serves its accepted requests in
+       order, so an engine always reads back what it wrote before.
+   * - Register writes to an engine while its list runs
+     - ``LIST_ADDR`` and ``LIST_LEN`` are taken and act at the next
+       ``START``. Writes to read-only registers are ignored.
+   * - ``START`` while the engine's list runs
+     - Ignored; ``START_IGNORED`` is set and the running list goes on.
+       Lists of different engines run independently.
+   * - A write of 1 to a sticky bit of ``STATUS`` or ``IRQ_STATUS`` in the
+       cycle in which the hardware sets that bit
+     - The set wins and the bit reads 1.
+   * - Writes to ``REFILL_ADDR_LO``, ``REFILL_ADDR_HI``, ``REFILL_BANK`` or
+       ``REFILL_COUNT`` while the refill is busy
+     - Taken; they act at the next ``START``, since the refill engine copies
+       them at ``START``.
+   * - A refill that writes bank lines which a running list loads
+     - The order is free. Start the list after the refill's ``DONE``.
+   * - A write to ``PLL_DIV`` or ``PLL_CTRL`` during engine, refill or AHB
+       traffic
+     - ``pll_control`` first moves the core clock to ``ref_clk`` while
+       ``CLKOUT`` is still good, then changes ``DIV`` or ``RESET``, and moves
+       the core back to ``CLKOUT`` after ``LOCK`` has stayed high for 64
+       reference cycles. The core keeps its state, and every transfer goes on
+       at 100 MHz meanwhile, with none lost or repeated. ``axi_aclk`` follows
+       the core clock.
+   * - A write to ``PLL_DIV`` or ``PLL_CTRL`` while a sequence is busy
+       (``PLL_STATUS`` bit 2)
+     - Taken. The core returns to ``CLKOUT`` only after ``LOCK`` has stayed
+       high for 64 reference cycles after the last change.
+   * - An AHB access to a core register while the core domain is in reset
+     - Answered with a two-cycle ERROR, with no effect. PLL registers answer
+       normally, unless the reference domain is in reset too.
+   * - An AHB access in the first cycles after ``core_rst_n`` rises
+     - Either answered with ERROR and no effect, while the fabric side still
+       sees the core in reset, or completed normally. It never completes with
+       stale data or a partial effect.
+   * - An AHB transfer whose data phase meets a fabric reset
+     - ``ahb_hreadyout`` stays low during the reset, and the transfer ends with
+       a two-cycle ERROR after it, with no effect.
+   * - An AHB access in the first cycle after ``fab_rst_n`` rises
+     - Accepted; it may take wait states until the bridge's reset handshake
+       has finished, then completes normally.
+   * - A core reset during an engine list or a refill
+     - The list or refill is abandoned. Bank writes accepted before the reset
+       stay in the banks, so a ``RUN`` may have written part of its output.
+       AXI VALID outputs are low while ``axi_aresetn`` is low.
+   * - Ring traffic during any reset
+     - Passes unchanged, two ``fab_clk`` cycles late.

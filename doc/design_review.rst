@@ -1,0 +1,164 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+working concrete cases through it. The table keeps each finding, what was done
+about it and the test or run that shows the result. Findings R2-1 to R2-4 come
+from a second reading of the plan and the requirements; like the first, it ran
+nothing. "Open" in the last column means that the test or run exists but does
+not pass yet, or does not exist yet; signoff/pending and the README list those.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 28
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - A DIV write during traffic lets the core run on a re-locking clock of
+       unbounded period (DIV = 48 gives 833 ps); a reference reset stops
+       ``CLKOUT``, so the core's synchronous resets never act and AWVALID
+       stays high while ``axi_aresetn`` is low.
+     - serious
+     - Glitch-free switch ``u_core_clock_mux``. ``pll_control`` moves the core
+       to ``ref_clk`` before it changes DIV or raises RESET and moves it back
+       after LOCK has held for 64 reference cycles. A LOCK fall or a reference
+       reset forces ``ref_clk`` and resets the core. DIV above 47 is answered
+       with ERROR.
+     - Top bench run ``test=pll``: DIV change in mid-traffic, LOCK loss and
+       reference reset in mid-burst, with the assertion that no AXI VALID is
+       high while ``axi_aresetn`` is low, and DIV = 48 refused. Timing of both
+       clocks at the switch in ``func`` at sign-off.
+   * - DR-2
+     - A core reset just after the bridge acknowledged returns zero data with
+       OKAY; a fabric reset clears the address and the core acts on address 0;
+       a request raised just after a short fabric reset completes against the
+       old acknowledge.
+     - serious
+     - No reset on the bridge's address, data and write registers. After any
+       reset the fabric side raises a request only once its synchronized
+       acknowledge is low, and answers ERROR if it sees the core in reset
+       first.
+     - Top bench run ``test=resets``: a core reset and a fabric reset during
+       an AHB read and write in flight, then an access in the first cycle
+       after each reset ends.
+   * - DR-3
+     - Ring stations that clear their control bits lose the flits inside them
+       and those arriving during a fabric reset.
+     - serious
+     - The stations have no reset.
+     - Top bench run ``test=resets``: every ring output equals its input two
+       ``fab_clk`` cycles earlier through a fabric reset. Four-state
+       simulation with ``ring_in_ctrl`` known during reset.
+   * - DR-4
+     - The cell limits (136,000 and 56,000) would let an engine pass the size
+       check above the 110,000 cells that sign-off fits in one level.
+     - serious
+     - Not changed. The figure is a ceiling; ``LANES`` is set from the first
+       synthesis count, which also shows whether each level stays under
+       110,000 cells.
+     - The first synthesis of both levels, with cells by unit, in runs/.
+   * - DR-5
+     - Loads, drains and write-each commands pull the match rate far below
+       990 permille.
+     - serious
+     - The rate is defined inside one resident reduce command with fibers of
+       16 or more matches. The load, drain, write-each and AXI bounds are
+       stated in the engine specification.
+     - Workload runs of both benches print ``FIGURE match_rate_permille``
+       from inside the measured command on all four engines.
+   * - DR-6
+     - A bank line has no write mask, so a partial line written as words
+       overwrites its neighbours.
+     - serious
+     - Refill engine, chunk loader and level writer write whole lines. Every
+       array starts on a line boundary and a last partial line is filled with
+       zero entries. No read-modify-write.
+     - Engine bench case ``write_each``: output arrays of lengths that are not
+       multiples of 16 beside other data, with the whole bank image compared.
+   * - DR-7
+     - Register traffic through the bridge cannot issue commands at the
+       compute rate.
+     - serious
+     - Engines fetch command lists from the banks; AHB writes a list's address
+       and length and reads status.
+     - Top bench workload: a list of four or more commands per engine started
+       by one register write each.
+   * - DR-8
+     - AXI brings one line a cycle against a demand of four.
+     - moderate
+     - The bound is stated; the rate run starts from operands already in the
+       banks.
+     - Top bench workload: the refill phase lies outside the measured window.
+   * - DR-9
+     - A 98 um spine offers fewer horizontal tracks than the west-to-east
+       wires need.
+     - serious
+     - Crossbar at the spine centre between the bank pairs; the spine is
+       120 um, set by a track count with no vertical cut above 70%.
+     - The top floorplan and global route, with the track count per cut in
+       the specification.
+   * - DR-10
+     - Engine SRAM pin edges do not fit in single file along two edges.
+     - moderate
+     - SRAMs in mirrored pairs facing a shared pin channel.
+     - The engine's placement and global route with no overflow in the pin
+       channels, and the floorplan check of macro orientation and pin sides.
+   * - DR-11
+     - A scan chain step from a ref flop to a core flop fails hold by the
+       core tree's insertion in shift mode.
+     - moderate
+     - A lock-up latch (DLLx1) wherever a chain passes between trees; no chain
+       ends on a synchronizer's first stage.
+     - Shift-mode hold at sign-off and the scan shift simulation through every
+       chain of the final netlist.
+   * - DR-12
+     - Insertion from the off-centre PLL is estimated at 550 to 590 ps against
+       the 650 ps cap.
+     - moderate
+     - None yet. The engine clock pin moves to the middle of its spine edge if
+       the first tree shows more than 600 ps in total.
+     - The flat insertion and skew report after the first clock trees.
+   * - R2-1
+     - After a fabric reset the fabric side sees its synchronized acknowledge
+       low and raises a new write while the core side still works on an older
+       read; the old acknowledge then ends the write with OKAY and the write
+       never happens.
+     - serious
+     - After a fabric reset the fabric side raises no request until the core
+       side confirms, by a separate reset handshake, that it has seen the
+       request low and finished any old access. The crossing to
+       ``pll_control`` follows the same rule.
+     - Top bench run ``test=resets``: a fabric reset while a core register
+       read is in flight, then a write in the first cycle after the reset,
+       read back.
+   * - R2-2
+     - The top's IR analysis has no load for the four engines, so the M8 and
+       M9 mesh and the PLL pins could pass with a third of the real current.
+     - serious
+     - Each engine's power, SRAMs included, is taken from the engine's own
+       workload run and applied at its M6 supply pins in the top's IR
+       analysis; a hardened block that draws nothing fails the run.
+     - The top's sign-off ``ir`` check and the PLL pin IR script.
+   * - R2-3
+     - A fabric reset during an AHB data phase loses the transfer and answers
+       OKAY.
+     - serious
+     - HREADYOUT is held low during the fabric reset; the flag that marks an
+       open data phase has no reset, and the transfer ends with a two-cycle
+       ERROR after the reset. The reset table says so.
+     - Top bench run ``test=resets``: a fabric reset during a write's data
+       phase, with an ERROR expected after the reset and the register
+       unchanged.
+   * - R2-4
+     - The request-to-grant loop crosses the engine boundary twice in one
+       cycle, and the engine has no port budget for it.
+     - serious
+     - Each engine port group has a budget; the request-to-ready loop is
+       split into engine output, crossbar and engine input shares that fit
+       the period less uncertainty and skew.
+     - The engine's port budgets in its sign-off configuration, and flat
+       timing across both levels.
