@@ -1,7 +1,7 @@
 // Engine partition
 
 module scu_engine #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst_n,
