@@ -164,7 +164,7 @@ module coiterator (
   assign inner_b_coord = head_coord[63:48];
   assign inner_b_pos = head_pos[39:30];
 
-  // outer level state
+  // track the outer level
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outer_run <= 1'b0;
@@ -207,8 +207,8 @@ module coiterator (
   assign outer_less = outer_a_coord < outer_b_coord;
   assign outer_equal = outer_a_coord == outer_b_coord;
 
-  // Both root fibers are read to their end, in an intersect as well, so the
-  // scanners read the same words as the reference model and are idle by run_done.
+  // Read both root fibers to their end, in an intersect as well. The read
+  // counts then depend on the fibers alone, and no scanner reads after run_done.
   assign outer_finish = outer_a_done && outer_b_done;
 
   // choose the next outer result
@@ -261,11 +261,7 @@ module coiterator (
 
   // push a result with its inner fiber requests
   assign entry_space = !entry_valid[ENTRIES-1];
-  assign candidate_push = outer_run
-                       && !outer_finish
-                       && !outer_a_stop
-                       && !outer_b_stop
-                       && candidate_valid
+  assign candidate_push = candidate_valid
                        && entry_space
                        && (!candidate_a || fiber_ready[1])
                        && (!candidate_b || fiber_ready[3]);
@@ -276,12 +272,8 @@ module coiterator (
   assign entry_new_b = candidate_b;
   assign entry_new_coord = candidate_coord;
 
-  assign pop_outer_a = outer_a_stop
-                    || (!outer_b_stop && outer_run && !outer_finish && skip_a)
-                    || (candidate_push && candidate_a && !repeat_b);
-  assign pop_outer_b = outer_b_stop
-                    || (!outer_a_stop && outer_run && !outer_finish && skip_b)
-                    || (candidate_push && candidate_b && !repeat_a);
+  assign pop_outer_a = outer_a_stop || skip_a || (candidate_push && candidate_a && !repeat_b);
+  assign pop_outer_b = outer_b_stop || skip_b || (candidate_push && candidate_b && !repeat_a);
 
   assign fiber_valid[0] = root_a_pending;
   assign fiber_valid[1] = candidate_push && candidate_a;
@@ -292,7 +284,7 @@ module coiterator (
   assign fiber_index[29:20] = 10'd0;
   assign fiber_index[39:30] = candidate_pb;
 
-  // outer result queue, head in slot 0
+  // queue outer results, head in slot 0
   always_ff @(posedge clk) begin
     if (clear) begin
       entry_valid <= '0;
@@ -385,7 +377,7 @@ module coiterator (
     end
   end
 
-  // new issue item: a match, or the zero result of an empty fiber
+  // form the next item, a match or the zero result of an empty fiber
   assign new_empty = end_step && !match && !has_match && !cmd_drop_empty;
   assign new_valid = match || new_empty;
 
@@ -420,7 +412,7 @@ module coiterator (
     end
   end
 
-  // issue
+  // drive the issue outputs
   assign issue_beat = emit && pending_beat;
   assign issue_match = pending_match;
   assign issue_first = cmd_write_each || pending_first;
@@ -435,7 +427,7 @@ module coiterator (
   assign issue_outer_coord = pending_outer_coord;
   assign issue_done = done_step;
 
-  // step whenever both heads hold coordinates
+  // check that two heads on coordinates always give a step
   // Written without an implication operator, which synthesis front ends refuse.
   step_taken : assert property (@(posedge clk) disable iff (!rst_n)
     !(inner_a_coord_ready && inner_b_coord_ready && !hold_q) || pop_inner_a || pop_inner_b);

@@ -116,7 +116,7 @@ module level_scanner (
 
   assign clear = !rst_n || run_start;
 
-  // fiber request queue
+  // queue fiber requests
   assign fiber_ready = !request_valid[1];
   assign request_push = fiber_valid && fiber_ready;
 
@@ -146,7 +146,7 @@ module level_scanner (
     end
   end
 
-  // segment entries of the head request
+  // look up both segment entries of the head request
   assign seg_entry_0 = request_entry[0];
   assign seg_entry_1 = seg_entry_0 + 10'd1;
   assign seg_hit_0 = seg_word_valid && (seg_word_addr == seg_entry_0[9:2]);
@@ -197,7 +197,7 @@ module level_scanner (
     end
   end
 
-  // range queue
+  // queue the fiber ranges
   assign new_start = crd_base + seg_start_value;
   assign new_end = crd_base + seg_value_1;
   assign new_last_word = 8'((new_end - 10'd1) >> 2);
@@ -219,7 +219,7 @@ module level_scanner (
     end
   end
 
-  // coordinate word fetch, one word ahead of the unpacker
+  // fetch coordinate words ahead of the unpacker
   assign fetch_slot = range_fetch[1:0];
   assign fetch_avail = range_fetch != range_tail;
   assign fetch_word = fetch_started ? fetch_addr : range_start[fetch_slot][9:2];
@@ -265,7 +265,7 @@ module level_scanner (
   assign sram_ce = fetch_read || seg_read;
   assign sram_addr = fetch_read ? fetch_word : seg_read_addr;
 
-  // word queue
+  // queue fetched words
   always_ff @(posedge clk) begin
     if (clear) begin
       word_valid <= 2'b00;
@@ -338,7 +338,7 @@ module level_scanner (
     end
   end
 
-  // token queue, head in slot 0
+  // queue tokens, head in slot 0
   always_ff @(posedge clk) begin
     if (clear) begin
       token_valid <= '0;

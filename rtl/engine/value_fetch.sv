@@ -65,7 +65,7 @@ module value_fetch #(
   assign value_b_ce = issue_b_present;
   assign value_b_addr = issue_qb;
 
-  // read stage
+  // register the issued item
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_beat <= 1'b0;
@@ -90,7 +90,7 @@ module value_fetch #(
     read_outer_coord <= issue_outer_coord;
   end
 
-  // output stage, absent operand as zero
+  // register the outputs, an absent operand as zero
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat_valid <= 1'b0;
