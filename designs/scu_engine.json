@@ -17,8 +17,18 @@
     "rtl/engine/scu_engine.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.851, "target_ns": 0.851}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.851,
+      "target_ns": 0.851
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "scu_engine_tb",
     "files": [
@@ -29,15 +39,42 @@
       "tb/scu_engine_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/engine"],
+    "data": [
+      "tests/cases/engine"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=cases"]
+    "plusargs": [
+      "+test=workload +cases=workload",
+      "+test=rate +cases=all +edge_case=intersect_reduce",
+      "+test=rate_disturbed +cases=all +perturb=1 +shuffle=1 +seed=11",
+      "+test=contention +cases=all +ready_pct=70 +perturb=1 +shuffle=1 +seed=1 +reset_case=list_of_four",
+      "+test=contention +cases=all +ready_pct=40 +perturb=1 +shuffle=1 +seed=2 +reset_case=write_each",
+      "+test=contention +cases=all +ready_pct=85 +perturb=1 +shuffle=1 +seed=3 +reset_case=workload",
+      "+test=contention +cases=all +ready_pct=55 +shuffle=1 +seed=4 +reset_case=union_reduce",
+      "+test=contention +cases=all +ready_pct=25 +perturb=1 +shuffle=1 +seed=5 +reset_case=fp_special",
+      "+test=contention +cases=all +ready_pct=95 +perturb=1 +shuffle=1 +seed=6 +reset_case=interleaved"
+    ]
   },
   "spec": "doc/engine.rst",
   "model": "model/engine.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/scu_engine/config.mk", "sdc": ["constraints/scu_engine_func.sdc"]},
-  "goal": {"figure": "bench_match_rate_permille", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/scu_engine/config.mk",
+    "sdc": [
+      "constraints/scu_engine_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_match_rate_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
