@@ -73,26 +73,26 @@ Engine registers
 Addresses are byte offsets within the engine (``csr_addr``). Other addresses
 read as zero and ignore writes.
 
-=======  ============  ======  =====================================================
-Offset   Name          Access  Fields
-=======  ============  ======  =====================================================
-0x00     ``ID``        RO      [7:0] ``LANES``, [15:8] ``P`` (4), [31:16] 0x5C0E
-0x04     ``CTRL``      WO      [0] ``START``: write 1 to run the list at
-                               ``LIST_ADDR`` of ``LIST_LEN`` commands
-0x08     ``STATUS``    RO/W1C  [0] ``BUSY``; [1] ``DONE``, sticky;
-                               [2] ``ERROR``, sticky; [3] ``START_IGNORED``, sticky;
-                               [15:8] commands completed in the current or last list.
-                               Writing 1 to bits 1 to 3 clears them.
-0x0C     ``LIST_ADDR`` RW      [9:0] bank line of the first command
-0x10     ``LIST_LEN``  RW      [7:0] number of commands
-0x14     ``MATCHES``   RO      matched inner coordinates in the last ``RUN``
-0x18     ``MATCH_SPAN`` RO     cycles from the first inner match to the last,
-                               both counted, in the last ``RUN``
-0x1C     ``OUT_COUNT`` RO      [15:0] result lines written in the last ``RUN``;
-                               [31:16] outer coordinates written in the last ``RUN``
-0x20     ``READ_LATENCY`` RO   [7:0] cycles from the edge that launched the last
-                               accepted bank read to the edge that captured its data
-=======  ============  ======  =====================================================
+=======  ================  ======  =====================================================
+Offset   Name              Access  Fields
+=======  ================  ======  =====================================================
+0x00     ``ID``            RO      [7:0] ``LANES``, [15:8] ``P`` (4), [31:16] 0x5C0E
+0x04     ``CTRL``          WO      [0] ``START``: write 1 to run the list at
+                                   ``LIST_ADDR`` of ``LIST_LEN`` commands
+0x08     ``STATUS``        RO/W1C  [0] ``BUSY``; [1] ``DONE``, sticky;
+                                   [2] ``ERROR``, sticky; [3] ``START_IGNORED``, sticky;
+                                   [15:8] commands completed in the current or last list.
+                                   Writing 1 to bits 1 to 3 clears them.
+0x0C     ``LIST_ADDR``     RW      [9:0] bank line of the first command
+0x10     ``LIST_LEN``      RW      [7:0] number of commands
+0x14     ``MATCHES``       RO      matched inner coordinates in the last ``RUN``
+0x18     ``MATCH_SPAN``    RO      cycles from the first inner match to the last,
+                                   both counted, in the last ``RUN``
+0x1C     ``OUT_COUNT``     RO      [15:0] result lines written in the last ``RUN``;
+                                   [31:16] outer coordinates written in the last ``RUN``
+0x20     ``READ_LATENCY``  RO      [7:0] cycles from the edge that launched the last
+                                   accepted bank read to the edge that captured its data
+=======  ================  ======  =====================================================
 
 ``START`` while ``BUSY`` is ignored and sets ``START_IGNORED``; the running list
 goes on. A ``START`` while idle clears ``DONE`` and ``ERROR`` and the completed

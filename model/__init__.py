@@ -1,0 +1,1 @@
+# Angara-SCU reference model
