@@ -7,6 +7,7 @@ LANES ?= 6
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include scripts/checks.mk
 
 CHECKS = build/checks
 
