@@ -8,6 +8,7 @@ LANES ?= 6
 
 include flow/flow.mk
 include scripts/checks.mk
+include scripts/scan.mk
 
 CHECKS = build/checks
 
