@@ -123,8 +123,8 @@ Value lanes
 Lane *l* of a matched coordinate takes the BF16 value in lane *l* of block *qa*
 of value SRAM A and of block *qb* of value SRAM B, where the block number is the
 low 8 bits of the position. Lanes at and above ``LANES`` (6 in this design) are
-not stored, and their result bits are zero. Each matched coordinate gives, in every
-lane, a value *x* in FP32:
+not stored, and their result bits are zero. Each matched coordinate gives, in
+every lane, a value *x* in FP32:
 
 * intersect: *x* = *a* × *b*;
 * union: *x* = *a* + *b*, with both converted exactly to FP32 and added as
@@ -269,9 +269,11 @@ no lost cycle at a fiber boundary, and the outer level runs ahead of the inner
 one.
 
 ``MATCH_SPAN`` counts the cycles from the first matched coordinate of a ``RUN``
-to its last, both included. An ideal engine, which makes exactly one step per
-cycle and loses no cycle at a fiber boundary, has a span equal to the number of
-inner steps from the first match to the last, both included. This is
+to its last, both included, taken where the co-iteration unit issues them, so
+that a buffer further down cannot hide a lost step. An ideal engine, which makes
+exactly one step per cycle and loses no cycle at a fiber boundary, has a span
+equal to the number of inner steps from the first match to the last, both
+included. This is
 ``IDEAL_SPAN`` in the test cases. The requirement is 990 permille (1000 ×
 ``MATCHES`` / ``MATCH_SPAN``) inside one resident reduce ``RUN`` whose inner
 fibers have 16 or more matched coordinates each and in which every coordinate
@@ -396,8 +398,10 @@ bad_opcode          an unknown ``op`` ends the list with ``ERROR``
 bad_target          a ``LOAD`` target of 6 ends the list with ``ERROR``
 bad_repeat          ``repeat`` = 3 ends the list with ``ERROR``
 empty_list          ``LIST_LEN`` = 0
-list_of_four        several commands, a ``LOAD`` of a zero count and a ``LOAD``
-                    of lines that the previous ``RUN`` wrote
+list_of_four        eleven commands, among them a ``LOAD`` of a zero count, a
+                    chunk ``LOAD`` that replaces the words the readers held in
+                    the previous ``RUN``, and a ``LOAD`` of lines that this
+                    ``RUN`` wrote
 load_wrap           source lines wrapping in their bank, local lines wrapping,
                     the list and the results wrapping in their banks
 workload            loads, then one resident reduce ``RUN`` with 24 matches

@@ -23,7 +23,7 @@ class OverlappingOutput(Exception):
 
 
 def wrap_line(line, offset):
-    # bank line numbers wrap within their bank
+    # wrap within the bank
     return line & 0x300 | (line + offset) & 0xFF
 
 
@@ -65,7 +65,7 @@ class ValueSram:
         self.blocks = [None] * 256
 
     def write_line(self, line, data):
-        # lanes at and above LANES are not stored
+        # drop lanes at and above LANES
         for half in range(2):
             block = data >> (128 * half) & (1 << 16 * self.lanes) - 1
             self.blocks[(2 * line + half) & 0xFF] = block

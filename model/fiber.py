@@ -83,7 +83,7 @@ def coiterate(fiber_a, fiber_b, union):
             steps.append((head_b[0], None, head_b[1]) if union else None)
             b += 1
 
-    # two empty fibers still cost the step that pops both stops
+    # count the step that pops the stops of two empty fibers
     if not steps:
         steps.append(None)
     return steps

@@ -38,7 +38,7 @@ def multiply(a, b):
     y = bf16_to_fp32(b)
     sign = (x ^ y) >> 31 & 1
 
-    # specials first
+    # handle specials first
     if is_nan(x) or is_nan(y):
         return CANONICAL_NAN
     if is_infinite(x) or is_infinite(y):
@@ -48,7 +48,7 @@ def multiply(a, b):
     if is_zero(x) or is_zero(y):
         return sign << 31
 
-    # exact product of the two 8-bit significands
+    # multiply the two 8-bit significands exactly
     _, exponent_x, fraction_x = fields(x)
     _, exponent_y, fraction_y = fields(y)
     product = (0x80 | fraction_x >> 16) * (0x80 | fraction_y >> 16)
@@ -70,7 +70,7 @@ def add(x, y):
     x = flush_subnormal(x)
     y = flush_subnormal(y)
 
-    # specials first
+    # handle specials first
     if is_nan(x) or is_nan(y):
         return CANONICAL_NAN
     if is_infinite(x) and is_infinite(y):
@@ -86,7 +86,7 @@ def add(x, y):
     if is_zero(y):
         return x
 
-    # exact sum on a common exponent
+    # add exactly on a common exponent
     sign_x, exponent_x, fraction_x = fields(x)
     sign_y, exponent_y, fraction_y = fields(y)
     low = min(exponent_x, exponent_y)
@@ -121,7 +121,7 @@ def add(x, y):
 
 
 def union_term(a, b):
-    # an absent operand (None) is +0.0
+    # take an absent operand (None) as +0.0
     x = 0 if a is None else bf16_to_fp32(a)
     y = 0 if b is None else bf16_to_fp32(b)
     return add(x, y)

@@ -8,6 +8,7 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT))
 
 from model.engine import (DEFAULT_LANES, Engine, OP_NOP, TARGET_VALUE_A, TARGET_VALUE_B,
@@ -28,7 +29,7 @@ def ordinary_bf16(rng):
 
 
 def contiguous_range(lines, modulus):
-    # shortest run of local lines, wrapping at the SRAM size, that covers every touched line
+    # find the shortest wrapping run of local lines over every touched line
     best = None
     for start in sorted(lines):
         length = max((line - start) % modulus for line in lines) + 1
@@ -68,7 +69,7 @@ class Case:
         return first
 
     def take(self, bank, count):
-        # first free run in the bank, one garbage line after it
+        # find the first free run in the bank, with a garbage line after it
         for start in range(256 - count):
             lines = range(bank * 256 + start, bank * 256 + start + count + 1)
             if not any(line in self.taken for line in lines):
@@ -102,7 +103,7 @@ class Case:
         return encode_load(scanner, count, source, start)
 
     def value_load(self, target, blocks, bank, source=None, dest=None):
-        # blocks: block number to eight BF16 slots
+        # map each block number to its eight BF16 slots
         touched = {block // 2 for block in blocks}
         start, count = contiguous_range(touched, 128)
         if dest is not None:
@@ -356,10 +357,6 @@ def case_interleaved(case):
     case.slack = 0
 
 
-def bf16(value):
-    return value & 0xFFFF
-
-
 PRODUCT_PAIRS = [
     (0x7FC0, 0x3F80), (0x7F81, 0x3F80), (0xFFC1, 0x0000), (0x7F80, 0x0000),
     (0x7F80, 0x8000), (0x7F80, 0x0001), (0xFF80, 0x4000), (0x7F80, 0xFF80),
@@ -378,7 +375,7 @@ SUM_PAIRS = [
     (0x3F80, 0x33C0), (0x3F80, 0xB380), (0x3F80, 0xB300), (0x7F7F, 0x7380),
 ]
 
-# reduce terms, one sequence per lane; B is 1.0, so each term is the A value
+# reduce terms, one sequence per lane, with B at 1.0 so that each term is the A value
 REDUCE_LANES = [
     [0x4B80, 0x3F80, 0x3F80, 0x3F80, 0x3F80, 0x3F80],
     [0x7F7F, 0x7F7F, 0xFF7F, 0xFF7F, 0x0000, 0x0000],
@@ -392,7 +389,7 @@ REDUCE_LANES = [
 
 
 def pair_blocks(pairs, lanes):
-    # spread the pairs over the stored lanes; slots above them carry noise
+    # spread the pairs over the stored lanes and put noise in the slots above
     blocks_a = {}
     blocks_b = {}
     for block in range(-(-len(pairs) // lanes)):
@@ -409,7 +406,7 @@ def case_fp_special(case):
     sum_blocks = -(-len(SUM_PAIRS) // lanes)
     reduce_fibers = -(-len(REDUCE_LANES) // lanes)
 
-    # three fiber sets in the same chunk SRAMs, at different bases
+    # place three fiber sets in the same chunk SRAMs, at different bases
     run_of = list(range(product_blocks))
     products = {0: [[3]], 1: [run_of], 2: [[3]], 3: [run_of]}
     run_of = list(range(sum_blocks))
@@ -436,13 +433,13 @@ def case_fp_special(case):
         bases[number][0][scanner] = segment_base
         bases[number][1][scanner] = coordinate_base
 
-    # products, one pair per lane and position
+    # check products, one pair per lane and position
     blocks_a, blocks_b = pair_blocks(PRODUCT_PAIRS, lanes)
     case.commands.append(case.value_load(TARGET_VALUE_A, blocks_a, 1))
     case.commands.append(case.value_load(TARGET_VALUE_B, blocks_b, 2))
     stage_run(case, Operands(products, {}, {}), bases[0], 3, write_each=1)
 
-    # sums, with absent operands at the end of each fiber
+    # check sums, with absent operands at the end of each fiber
     blocks_a, blocks_b = pair_blocks(SUM_PAIRS, lanes)
     singles_a = [0x8000, 0x0001, 0x8001, 0x7FC0, 0xFF80, 0x3F80, 0x8040, 0x4B81]
     singles_b = [0x8000, 0x8001, 0x0001, 0xFFC0, 0x7F80, 0xBF80, 0x0000, 0xCB81]
@@ -454,7 +451,7 @@ def case_fp_special(case):
     case.commands.append(case.value_load(TARGET_VALUE_B, blocks_b, 2))
     stage_run(case, Operands(sums, {}, {}), bases[1], 3, union=1, write_each=1)
 
-    # accumulation order, ties and overflow in the partial sums; B is 1.0
+    # check accumulation order, ties and overflow in the partial sums
     blocks_a = {}
     for fiber in range(reduce_fibers):
         for position in range(6):
@@ -487,7 +484,7 @@ def error_case(case, bad_command):
     stage_run(case, operands, bases, 3)
     case.commands.append(bad_command)
 
-    # a RUN after the error, whose outputs must never appear
+    # add a RUN after the error, whose outputs must never appear
     stage_run(case, operands, bases, 3, union=1)
     case.list_addr = case.place_list(3)
 
@@ -521,7 +518,7 @@ def case_list_of_four(case):
     case.commands.append(OP_NOP)
     bases = stage_operands(case, operands, BANKS, layout)
     emitted, _ = stage_run(case, operands, bases, 3, repeat=1)
-    results = wrap_line(case.commands[-1] >> 130 & 0x3FF, 0)
+    results = case.commands[-1] >> 130 & 0x3FF
 
     # load nothing, over blocks that the next RUN reads
     case.commands.append(encode_load(TARGET_VALUE_A, 0, case.take(1, 1), 0))
@@ -531,7 +528,7 @@ def case_list_of_four(case):
     segments, coordinates = level_arrays(new_root[3])
     case.commands.append(case.chunk_load(3, [(0, segments), (4, coordinates)], 0))
 
-    # values of B from the lines the first RUN wrote
+    # load values of B from the lines that the first RUN wrote
     case.commands.append(encode_load(TARGET_VALUE_B, emitted, results, 0))
     second = Operands({**operands.fibers, **new_root}, {}, {})
     stage_run(case, second, bases, 3, repeat=1, union=1)
@@ -545,7 +542,7 @@ def case_load_wrap(case):
     inner_b = [random_fiber(rng, rng.randint(1, 6), 9) for _ in outer_a]
     operands = two_level(rng, outer_a, inner_a, outer_a, inner_b)
 
-    # chunk lines wrap in the bank, local lines and entries wrap in the SRAM
+    # wrap chunk lines in the bank, and local lines and entries in the SRAM
     segment_bases = [0] * 4
     coordinate_bases = [0] * 4
     sources = {0: 0 * 256 + 255, 1: 1 * 256 + 120, 2: 2 * 256 + 120, 3: 0 * 256 + 120}
@@ -556,7 +553,7 @@ def case_load_wrap(case):
         arrays = [(segment_bases[scanner], segments), (coordinate_bases[scanner], coordinates)]
         case.commands.append(case.chunk_load(scanner, arrays, None, source=sources[scanner]))
 
-    # value lines wrap in the bank and at local line 128
+    # wrap value lines in the bank and at local line 128
     case.commands.append(case.value_load(TARGET_VALUE_A, operands.values_a, None,
                                          source=1 * 256 + 250, dest=125))
     case.commands.append(case.value_load(TARGET_VALUE_B, operands.values_b, None,

@@ -13,7 +13,7 @@ class Top:
         self.engines = [Engine(self.banks, lanes) for _ in range(4)]
 
     def refill(self, memory, axi_address, bank_line, count, to_memory=False):
-        # one 32-byte beat per bank line; bank lines wrap within their bank
+        # copy one 32-byte beat per bank line, wrapping within the bank
         first = axi_address >> 5
         for index in range(count):
             line = wrap_line(bank_line, index)
@@ -28,7 +28,7 @@ class Top:
         self.check_independent()
 
     def check_independent(self):
-        # the banks grant engines in any order, so no engine may touch another's output
+        # reject shared lines, since the banks grant engines in any order
         for index, engine in enumerate(self.engines):
             for other_index, other in enumerate(self.engines):
                 if index == other_index:
