@@ -71,7 +71,8 @@ Engine registers
 ~~~~~~~~~~~~~~~~
 
 Addresses are byte offsets within the engine (``csr_addr``). Other addresses
-read as zero and ignore writes.
+read as zero and ignore writes. Bits outside the named fields, and ``CTRL``,
+read as zero.
 
 =======  ================  ======  =====================================================
 Offset   Name              Access  Fields
@@ -98,7 +99,8 @@ Offset   Name              Access  Fields
 goes on. A ``START`` while idle clears ``DONE`` and ``ERROR`` and the completed
 count, copies ``LIST_ADDR`` and ``LIST_LEN`` and sets ``BUSY``. Writes to
 ``LIST_ADDR`` and ``LIST_LEN`` are taken at any time and act at the next
-``START``. A list of length zero ends at once. At the end of a list ``BUSY``
+``START``. A list of length zero ends at once: ``csr_done`` pulses in the
+cycle after the ``START`` is accepted. At the end of a list ``BUSY``
 falls, ``DONE`` is set and ``csr_done`` pulses in the same cycle. In that cycle
 ``STATUS`` already reads ``BUSY`` = 0 and ``DONE`` = 1, so a ``START`` accepted
 in it starts a new list.
@@ -381,7 +383,10 @@ and software must not depend on it.
        Lists of different engines run independently.
    * - A write of 1 to a sticky bit of ``STATUS`` or ``IRQ_STATUS`` in the
        cycle in which the hardware sets that bit
-     - The set wins and the bit reads 1.
+     - The set wins and the bit reads 1. ``DONE`` is set at the edge that
+       begins the ``csr_done`` cycle, so a write of 1 accepted in the cycle
+       before ``csr_done`` loses, and one accepted in the ``csr_done`` cycle
+       clears the bit.
    * - Writes to ``REFILL_ADDR_LO``, ``REFILL_ADDR_HI``, ``REFILL_BANK`` or
        ``REFILL_COUNT`` while the refill is busy
      - Taken; they act at the next ``START``, since the refill engine copies
