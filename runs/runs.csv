@@ -1,0 +1,16 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
+engine-synth-1,scu_engine,synthesis,-65,,,,,10932,83488,2fa5703+
+engine-place-1,scu_engine,global route,12.7,0.0,10.3,0,,,,2fa5703+
+engine-synth-2,scu_engine,synthesis,-1,,,,,9247,70513,d6ae716+
+engine-place-2,scu_engine,placement,-43.9,-198.2,-4.5,,,10429,73283,d6ae716+
+engine-grt-2,scu_engine,global route,4.9,0.0,10.4,0,,10821,76612,d6ae716+
+top-synth-1,scu,synthesis,-33,,,,,,31272,d6ae716+
+top-place-1,scu,placement,-871.2,-56979.8,-4.9,,,,,2fa5703+
+top-place-2,scu,placement,-557.4,-5887.5,-8.7,,,6133,42688,d6ae716+
+engine-place-3,scu_engine,placement,12.2,0.0,-3.2,,,10434,73356,d6ae716+
+engine-grt-3,scu_engine,global route,11.6,0.0,10.1,0,,10938,77505,d6ae716+
+engine-place-4,scu_engine,placement,-42.5,-110.4,-3.7,,,10417,73332,d6ae716+
+engine-grt-4,scu_engine,global route,12.3,0.0,6.6,0,,10899,77569,d6ae716+
+top-place-3,scu,global route (overflow),-230.3,-2067.9,-8.3,8979,,,,d6ae716+
+top-place-4,scu,global route (overflow),-230.3,-2067.9,-8.3,4263,,,,d6ae716+
+top-place-5,scu,global route (overflow),-127.9,-1127.1,-5.3,715,,6138,42894,d6ae716+

@@ -1,0 +1,98 @@
+Top floorplan, placement and global route
+=========================================
+
+The top is laid out on the placed engine's views: the LEF abstract with the
+engine's M6 supply straps as pins, and Liberty at SS, TT and FF, each written
+in a session of its own from the engine with its clock tree. The engines
+stand 2x2 around the spine (R0, MY, MX, R180), the four banks upright in the
+spine with their pin edges toward the crossbar (MY west, R0 east), and the
+PLL in the spine's south half at x 60 to 96 um, 8 um above the spine's south
+edge, with no rows, cells or signal wires in the 8 um ring around it except a
+1 um corridor in front of each pin. The die follows from the engine's outline.
+
+Runs
+----
+
+========  =======================================  =========  ==========  ===========
+Run       Change                                   Setup WNS  TNS         Overflow
+                                                   (place)    (place)     (global
+                                                                          route)
+========  =======================================  =========  ==========  ===========
+top-1     first placement                          -871 ps    -56,980 ps  not reached
+top-2     reset clear arcs, engine scan inputs,    -557 ps    -5,888 ps   routing
+          wrappers built in place, refill region                          stopped
+top-3     macros on tracks, engine pins east       -230 ps    -2,068 ps   8,979
+top-4     no M6 straps over the banks, top straps  -230 ps    -2,068 ps   4,263
+          at 10.8 um
+top-5     spine 140 um, engine 237 x 113, ring     -128 ps    -1,127 ps   715
+          pins north of the keep-out
+========  =======================================  =========  ==========  ===========
+
+Placement slack is read at SS with ideal clocks and the functional
+constraints (``make timing-top-place``).
+
+What the runs showed
+--------------------
+
+top-1. The worst paths ran from ``core_rst_n`` through the reset
+synchronizer's clear arc to every core register (-871 ps against the 851 ps
+bound of the asynchronous reset), and through the engines' scan chains between
+the engines in functional mode. The clear arc of the synchronizer flops is no
+longer timed (reset assertion is asynchronous by design), and the engines'
+scan inputs are cut in functional mode, since a scan flop with SE low reads no
+SI. The clock switch had been merged by synthesis into an AO21 outside
+``u_core_clock_mux``, so the scan stitch found no core tree; the clock,
+reset and synchronizer wrappers are now built in place from their own text.
+The AXI inputs reached the refill engine over 160 um; the refill engine now
+has a region in the spine's north band under the AXI pins.
+
+top-2. Global route stopped before routing, because the banks and the PLL had
+been placed off the routing tracks::
+
+    [ERROR DRT-0073] No access point for u_bank_3.u_ram/rd_out[0] (fakeram7_256x256).
+    2103 pins have none
+
+Macros are now placed on tracks.
+
+top-3. Global route overflowed by 8,979 tracks, worst where the south-west
+engine's pins lay under the PLL keep-out and over the inner banks on M6::
+
+    M6             1046933        385962           36.87%             3 /  0 / 5685
+    Total         10804043       2280318           21.11%            10 / 10 / 9202
+
+The engine's pins moved to the east 54% of its edge (runs/engine-place.rst).
+
+top-4. Over an inner bank only M6 runs west to east, and there the ring's 528
+wires meet the outer bank's 525. The banks' grid now has its own M5 straps and
+keeps M6 free, and the top's own M5 and M6 straps are at 10.8 um. The
+overflow halved, still mostly on M6 over the west inner bank.
+
+top-5. The spine grew from 120 to 140 um, with the banks centred, and the
+engine became 237 x 113 um so that the die stays near 1.3 : 1 (502 x 378 um).
+The ring pins now lie between 4 um above the PLL keep-out and 4 um below the
+spine's top. The overflow fell to 715 tracks, now mostly vertical at the
+inner corners of the north engines, where their bank ports and the AXI wires
+come down into the spine::
+
+    [INFO GRT-9011] Tightest area (254.2, 257.6) (256.5, 259.9) um: 121% of what
+    detailed routing can fill; 0.1% of the die is above 100%.
+
+Remaining placement misses
+--------------------------
+
+The worst placed paths of top-5 run from ``u_ref_reset_sync.second`` through
+the core reset synchronizer's test-mode bypass to the register file
+(-128 ps against the 851 ps crossing bound). Synthesis builds the bypass
+``test_mode ? rst_n_in : second`` with a consensus term, so ``test_mode`` = 0
+does not cut the arc from ``rst_n_in``. The fix is in the RTL wrapper (the
+bypass from instantiated cells). The other misses, up to -42 ps, are AXI ready
+inputs into the refill engine and the core reset into the engines, before the
+clock tree.
+
+Not checked
+-----------
+
+The top has not passed global route yet, so the spine's track table by cut
+(``make spine-cuts-top``), the clock tree's insertion and skew from
+``CLKOUT``, and timing after the tree were not read. Shift mode is not timed
+by the flow.
