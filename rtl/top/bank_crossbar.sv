@@ -1,0 +1,174 @@
+// Crossbar from the engines and the refill engine to the banks
+
+module bank_crossbar (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic [4:0]        req_valid,
+  output logic [4:0]        req_ready,
+  input  logic [4:0]        req_write,
+  input  logic [4:0][9:0]   req_addr,
+  input  logic [4:0][255:0] req_wdata,
+  output logic [4:0]        rsp_valid,
+  output logic [4:0][255:0] rsp_rdata,
+
+  output logic [3:0]        bank_ce,
+  output logic [3:0]        bank_we,
+  output logic [3:0][7:0]   bank_addr,
+  output logic [3:0][255:0] bank_wdata,
+  input  logic [3:0][255:0] bank_rdata
+);
+
+  localparam int REQUESTERS = 5;
+  localparam int BANKS = 4;
+
+  logic [BANKS-1:0][REQUESTERS-1:0]                  priority_mask;
+  logic [BANKS-1:0][REQUESTERS-1:0][REQUESTERS-1:0]  ahead;
+  logic [BANKS-1:0][REQUESTERS-1:0]                  grant;
+
+  // request register at the bank
+  logic [BANKS-1:0]                 issue_valid;
+  logic [BANKS-1:0]                 issue_write;
+  logic [BANKS-1:0][REQUESTERS-1:0] issue_owner;
+  logic [BANKS-1:0][7:0]            issue_line;
+  logic [BANKS-1:0][255:0]          issue_wdata;
+
+  // read in the SRAM, then bank output register
+  logic [BANKS-1:0]                 sram_read;
+  logic [BANKS-1:0][REQUESTERS-1:0] sram_owner;
+  logic [BANKS-1:0]                 output_valid;
+  logic [BANKS-1:0][REQUESTERS-1:0] output_owner;
+  logic [BANKS-1:0][255:0]          output_data;
+
+  logic [REQUESTERS-1:0][BANKS-1:0] response_select;
+  logic [REQUESTERS-1:0][255:0]     response_data;
+
+  // Rank the requesters of each bank from the registered priority, so that
+  // the ready path from the engines sees only an address compare and an OR.
+  for (genvar b = 0; b < BANKS; b++) begin : g_rank
+    for (genvar r = 0; r < REQUESTERS; r++) begin : g_requester
+      for (genvar j = 0; j < REQUESTERS; j++) begin : g_other
+        if (j == r) begin : g_self
+          assign ahead[b][r][j] = 1'b0;
+        end
+        else begin : g_order
+          assign ahead[b][r][j] = (priority_mask[b][j] & ~priority_mask[b][r]) | ((priority_mask[b][j] == priority_mask[b][r]) & (j < r));
+        end
+      end
+    end
+  end
+
+  // Accept a request only in the cycle its bank grants it
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_arbitrate
+    logic [REQUESTERS-1:0] same_bank;
+
+    for (genvar j = 0; j < REQUESTERS; j++) begin : g_compare
+      assign same_bank[j] = req_valid[j] & (req_addr[j][9:8] == req_addr[r][9:8]);
+    end
+
+    assign req_ready[r] = req_valid[r] & ((ahead[req_addr[r][9:8]][r] & same_bank) == '0);
+  end
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [REQUESTERS-1:0] after_grant;
+    logic [7:0]            granted_line;
+    logic                  granted_write;
+    logic [255:0]          granted_wdata;
+
+    for (genvar r = 0; r < REQUESTERS; r++) begin : g_grant
+      assign grant[b][r] = req_ready[r] & (req_addr[r][9:8] == 2'(b));
+    end
+
+    // Put the last winner at the back of the queue
+    always_comb begin
+      after_grant = '0;
+      for (int r = 1; r < REQUESTERS; r++) begin
+        after_grant[r] = after_grant[r-1] | grant[b][r-1];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        priority_mask[b] <= '0;
+      end
+      else if (grant[b] != '0) begin
+        priority_mask[b] <= after_grant;
+      end
+    end
+
+    // Select the granted request
+    always_comb begin
+      granted_line = '0;
+      granted_write = 1'b0;
+      granted_wdata = '0;
+      for (int r = 0; r < REQUESTERS; r++) begin
+        granted_line = granted_line | ({8{grant[b][r]}} & req_addr[r][7:0]);
+        granted_write = granted_write | (grant[b][r] & req_write[r]);
+        granted_wdata = granted_wdata | ({256{grant[b][r]}} & req_wdata[r]);
+      end
+    end
+
+    // Step the bank pipeline
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        issue_valid[b] <= 1'b0;
+        sram_read[b] <= 1'b0;
+        output_valid[b] <= 1'b0;
+      end
+      else begin
+        issue_valid[b] <= grant[b] != '0;
+        sram_read[b] <= issue_valid[b] & ~issue_write[b];
+        output_valid[b] <= sram_read[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (grant[b] != '0) begin
+        issue_write[b] <= granted_write;
+        issue_owner[b] <= grant[b];
+        issue_line[b] <= granted_line;
+        issue_wdata[b] <= granted_wdata;
+      end
+      sram_owner[b] <= issue_owner[b];
+      output_owner[b] <= sram_owner[b];
+      if (sram_read[b]) begin
+        output_data[b] <= bank_rdata[b];
+      end
+    end
+
+    assign bank_ce[b] = issue_valid[b];
+    assign bank_we[b] = issue_write[b];
+    assign bank_addr[b] = issue_line[b];
+    assign bank_wdata[b] = issue_wdata[b];
+  end
+
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_requester
+    for (genvar b = 0; b < BANKS; b++) begin : g_select
+      assign response_select[r][b] = output_valid[b] & output_owner[b][r];
+    end
+
+    // Route read data to the response register near the requester
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        rsp_valid[r] <= 1'b0;
+      end
+      else begin
+        rsp_valid[r] <= response_select[r] != '0;
+      end
+    end
+
+    always_comb begin
+      response_data[r] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        response_data[r] = response_data[r] | ({256{response_select[r][b]}} & output_data[b]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (response_select[r] != '0) begin
+        rsp_rdata[r] <= response_data[r];
+      end
+    end
+  end
+
+endmodule
