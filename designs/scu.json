@@ -1,9 +1,9 @@
 {
   "top": "scu",
   "files": [
-    "rtl/common/clock_gate.sv",
     "rtl/common/sync_2ff.sv",
     "rtl/common/reset_sync.sv",
+    "rtl/common/clock_gate.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sram_256x128.sv",
     "rtl/common/sram_64x256.sv",
@@ -20,23 +20,43 @@
     "rtl/engine/scu_engine.sv",
     "rtl/top/ring_station.sv",
     "rtl/top/core_clock_mux.sv",
-    "rtl/top/ahb_port.sv",
-    "rtl/top/register_bridge.sv",
-    "rtl/top/scu_regs.sv",
     "rtl/top/pll_control.sv",
+    "rtl/top/register_bridge.sv",
+    "rtl/top/ahb_port.sv",
+    "rtl/top/scu_regs.sv",
     "rtl/top/refill_engine.sv",
     "rtl/top/bank_crossbar.sv",
     "rtl/top/scu.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "ref_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "fab_clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "ref_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "fab_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ref_rst_n", "active": "low", "sync": false},
-    {"port": "fab_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ref_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "scu_tb",
@@ -56,15 +76,38 @@
       "tb/scu_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases/top"],
+    "data": [
+      "tests/cases/top"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/top.py",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "fakeram7_64x256", "fakeram7_256x256", "analog_pll", "scu_engine"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "fakeram7_64x256",
+    "fakeram7_256x256",
+    "analog_pll",
+    "scu_engine"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/scu/config.mk", "sdc": ["constraints/scu_func.sdc"]},
-  "goal": {"figure": "bench_match_rate_permille", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/scu/config.mk",
+    "sdc": [
+      "constraints/scu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_match_rate_permille",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -318,7 +318,8 @@ Address            Name                 Domain   Fields
 0x0010             ``REFILL_ADDR_LO``   core     RW, [31:5] AXI address bits 31:5
 0x0014             ``REFILL_ADDR_HI``   core     RW, [15:0] AXI address bits 47:32
 0x0018             ``REFILL_BANK``      core     RW, [9:0] first bank line
-0x001C             ``REFILL_COUNT``     core     RW, [8:0] lines, 1 to 256
+0x001C             ``REFILL_COUNT``     core     RW, [8:0] lines; 0 copies nothing,
+                                                 257 to 511 wrap within the bank
 0x0020             ``REFILL_CTRL``      core     WO, [0] ``START``, [1] ``DIR``
                                                  (0 AXI to banks, 1 banks to AXI)
 0x0024             ``REFILL_STATUS``    core     RO, [0] ``BUSY``, [1] ``DONE``,
@@ -328,8 +329,10 @@ Address            Name                 Domain   Fields
                                                  values 1 to 47 accepted
 0x0104             ``PLL_CTRL``         ref      RW, [0] hold the PLL in reset
 0x0108             ``PLL_STATUS``       ref      RO/W1C, [0] ``LOCK``,
-                                                 [1] core on ``CLKOUT``, [2] sequence
-                                                 busy, [3] lock lost, sticky
+                                                 [1] core on ``CLKOUT``, [2] a planned
+                                                 change pending or in progress (not a
+                                                 recovery from lost lock), [3] lock
+                                                 lost, sticky
 0x1000 + 0x100 n   engine *n* window    core     engine *n* register at offset
                                                  ``ahb_haddr[7:0]``
 =================  ===================  =======  ==========================================
@@ -414,7 +417,12 @@ and software must not depend on it.
        stale data or a partial effect.
    * - An AHB transfer whose data phase meets a fabric reset
      - ``ahb_hreadyout`` stays low during the reset, and the transfer ends with
-       a two-cycle ERROR after it, with no effect.
+       a two-cycle ERROR after it. A read has no effect. A write that had
+       already crossed to the core before the reset may have taken effect, so
+       software reads the register back after an ERROR. The port does not know
+       whether a data phase was open when ``ahb_hready`` was low during the
+       reset, and then ends the reset with a two-cycle ERROR even when none
+       was; a manager with no transfer open ignores it.
    * - An AHB access in the first cycle after ``fab_rst_n`` rises
      - Accepted; it may take wait states until the bridge's reset handshake
        has finished, then completes normally.
