@@ -1,4 +1,4 @@
-// Shared chunk bank, 256 x 256
+// Chunk bank, 256 x 256
 
 module sram_256x256 (
   input  logic         clk,

@@ -27,11 +27,11 @@ module bank_crossbar (
   logic [BANKS-1:0][REQUESTERS-1:0]                  grant;
 
   // request register at the bank
-  logic [BANKS-1:0]                 issue_valid;
-  logic [BANKS-1:0]                 issue_write;
-  logic [BANKS-1:0][REQUESTERS-1:0] issue_owner;
-  logic [BANKS-1:0][7:0]            issue_line;
-  logic [BANKS-1:0][255:0]          issue_wdata;
+  logic [BANKS-1:0]                 accepted_valid;
+  logic [BANKS-1:0]                 accepted_write;
+  logic [BANKS-1:0][REQUESTERS-1:0] accepted_owner;
+  logic [BANKS-1:0][7:0]            accepted_line;
+  logic [BANKS-1:0][255:0]          accepted_wdata;
 
   // read in the SRAM, then bank output register
   logic [BANKS-1:0]                 sram_read;
@@ -111,35 +111,35 @@ module bank_crossbar (
     // Step the bank pipeline
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        issue_valid[b] <= 1'b0;
+        accepted_valid[b] <= 1'b0;
         sram_read[b] <= 1'b0;
         output_valid[b] <= 1'b0;
       end
       else begin
-        issue_valid[b] <= grant[b] != '0;
-        sram_read[b] <= issue_valid[b] & ~issue_write[b];
+        accepted_valid[b] <= grant[b] != '0;
+        sram_read[b] <= accepted_valid[b] & ~accepted_write[b];
         output_valid[b] <= sram_read[b];
       end
     end
 
     always_ff @(posedge clk) begin
       if (grant[b] != '0) begin
-        issue_write[b] <= granted_write;
-        issue_owner[b] <= grant[b];
-        issue_line[b] <= granted_line;
-        issue_wdata[b] <= granted_wdata;
+        accepted_write[b] <= granted_write;
+        accepted_owner[b] <= grant[b];
+        accepted_line[b] <= granted_line;
+        accepted_wdata[b] <= granted_wdata;
       end
-      sram_owner[b] <= issue_owner[b];
+      sram_owner[b] <= accepted_owner[b];
       output_owner[b] <= sram_owner[b];
       if (sram_read[b]) begin
         output_data[b] <= bank_rdata[b];
       end
     end
 
-    assign bank_ce[b] = issue_valid[b];
-    assign bank_we[b] = issue_write[b];
-    assign bank_addr[b] = issue_line[b];
-    assign bank_wdata[b] = issue_wdata[b];
+    assign bank_ce[b] = accepted_valid[b];
+    assign bank_we[b] = accepted_write[b];
+    assign bank_addr[b] = accepted_line[b];
+    assign bank_wdata[b] = accepted_wdata[b];
   end
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_requester

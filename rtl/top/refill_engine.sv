@@ -73,8 +73,8 @@ module refill_engine (
   logic                         error_pulse_q;
 
   // burst addresses
-  logic [42:0]                  issue_line;
-  logic [8:0]                   issue_left;
+  logic [42:0]                  next_line;
+  logic [8:0]                   lines_to_send;
   logic [BURST_COUNT_WIDTH-1:0] outstanding;
   logic                         address_valid;
   logic                         read_address_valid;
@@ -125,7 +125,7 @@ module refill_engine (
   logic [4:0]                   to_boundary;
   logic [4:0]                   burst_beats;
   logic                         address_ready;
-  logic                         issue;
+  logic                         send_burst;
   logic                         burst_complete;
   logic                         buffer_empty;
   logic                         head_skip;
@@ -150,36 +150,36 @@ module refill_engine (
 
   // Size the next burst to the count and the 512-byte boundary
   assign address_valid = read_address_valid | write_address_valid;
-  assign to_boundary = 5'd16 - {1'b0, issue_line[3:0]};
-  assign burst_beats = ({4'd0, to_boundary} > issue_left) ? issue_left[4:0] : to_boundary;
+  assign to_boundary = 5'd16 - {1'b0, next_line[3:0]};
+  assign burst_beats = ({4'd0, to_boundary} > lines_to_send) ? lines_to_send[4:0] : to_boundary;
   assign address_ready = write_out ? axi_awready : axi_arready;
-  assign issue = busy_q & (issue_left != 9'd0) & (~address_valid | address_ready) & (outstanding < BURST_COUNT_WIDTH'(MAX_BURSTS));
+  assign send_burst = busy_q & (lines_to_send != 9'd0) & (~address_valid | address_ready) & (outstanding < BURST_COUNT_WIDTH'(MAX_BURSTS));
   assign burst_complete = write_out ? response_valid : (read_valid & read_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_left <= '0;
+      lines_to_send <= '0;
       outstanding <= '0;
       read_address_valid <= 1'b0;
       write_address_valid <= 1'b0;
     end
     else begin
       if (accepted) begin
-        issue_left <= line_count;
+        lines_to_send <= line_count;
       end
-      else if (issue) begin
-        issue_left <= issue_left - 9'(burst_beats);
+      else if (send_burst) begin
+        lines_to_send <= lines_to_send - 9'(burst_beats);
       end
 
-      if (issue & ~burst_complete) begin
+      if (send_burst & ~burst_complete) begin
         outstanding <= outstanding + 1'b1;
       end
-      else if (~issue & burst_complete & (outstanding != '0)) begin
+      else if (~send_burst & burst_complete & (outstanding != '0)) begin
         outstanding <= outstanding - 1'b1;
       end
 
       // Keep one VALID register per channel, for a short path to the port
-      if (issue) begin
+      if (send_burst) begin
         read_address_valid <= ~write_out;
         write_address_valid <= write_out;
       end
@@ -192,13 +192,13 @@ module refill_engine (
 
   always_ff @(posedge clk) begin
     if (accepted) begin
-      issue_line <= line_address;
+      next_line <= line_address;
     end
-    else if (issue) begin
-      issue_line <= issue_line + 43'(burst_beats);
+    else if (send_burst) begin
+      next_line <= next_line + 43'(burst_beats);
     end
-    if (issue) begin
-      address_line <= issue_line;
+    if (send_burst) begin
+      address_line <= next_line;
     end
   end
 
@@ -209,7 +209,7 @@ module refill_engine (
       wdata_last <= 1'b0;
     end
     else begin
-      if (issue) begin
+      if (send_burst) begin
         address_length <= 4'(burst_beats - 5'd1);
       end
       if (load_wdata) begin
@@ -295,7 +295,7 @@ module refill_engine (
     end
   end
 
-  // Issue bank writes and reads through one request register
+  // Send bank writes and reads through one request register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
@@ -347,7 +347,7 @@ module refill_engine (
     end
   end
 
-  // Send write data in the burst lengths issued on AW
+  // Send write data in the burst lengths sent on AW
   assign wdata_last_next = beat == length_queue[length_read_pointer];
 
   always_ff @(posedge clk) begin
@@ -359,13 +359,13 @@ module refill_engine (
       wdata_valid <= 1'b0;
     end
     else begin
-      if (issue & write_out) begin
+      if (send_burst & write_out) begin
         length_write_pointer <= length_write_pointer + 1'b1;
       end
       if (load_wdata & wdata_last_next) begin
         length_read_pointer <= length_read_pointer + 1'b1;
       end
-      length_count <= length_count + BURST_COUNT_WIDTH'(issue & write_out) - BURST_COUNT_WIDTH'(load_wdata & wdata_last_next);
+      length_count <= length_count + BURST_COUNT_WIDTH'(send_burst & write_out) - BURST_COUNT_WIDTH'(load_wdata & wdata_last_next);
 
       if (load_wdata) begin
         beat <= wdata_last_next ? 4'd0 : beat + 4'd1;
@@ -378,7 +378,7 @@ module refill_engine (
   end
 
   always_ff @(posedge clk) begin
-    if (issue & write_out) begin
+    if (send_burst & write_out) begin
       length_queue[length_write_pointer] <= 4'(burst_beats - 5'd1);
     end
     if (load_wdata) begin
@@ -387,7 +387,7 @@ module refill_engine (
   end
 
   // Finish once every burst and every bank access is over
-  assign finished = busy_q & (issue_left == 9'd0) & (outstanding == '0) & ~address_valid & (reads_left == 9'd0) & buffer_empty & ~request_valid & (reads_in_flight == '0) & ~read_valid & ~wdata_valid;
+  assign finished = busy_q & (lines_to_send == 9'd0) & (outstanding == '0) & ~address_valid & (reads_left == 9'd0) & buffer_empty & ~request_valid & (reads_in_flight == '0) & ~read_valid & ~wdata_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

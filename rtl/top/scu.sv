@@ -398,7 +398,7 @@ module scu (
     .axi_rready     (axi_rready)
   );
 
-  // Crossbar and shared banks
+  // Crossbar and chunk banks
   bank_crossbar u_bank_crossbar (
     .clk        (core_clk),
     .rst_n      (core_reset_n),
