@@ -38,7 +38,8 @@ module coiterator (
   output logic [15:0] issue_inner_coord,
   output logic        issue_outer,
   output logic [15:0] issue_outer_coord,
-  output logic        issue_done
+  output logic        issue_done,
+  output logic        step_match
 );
 
   localparam int ENTRIES = 4;
@@ -426,6 +427,16 @@ module coiterator (
   assign issue_outer = emit && last_now;
   assign issue_outer_coord = pending_outer_coord;
   assign issue_done = done_step;
+
+  // Flag each matching step one cycle later, for the match counters, so that
+  // the counters add no load to the compare-and-advance loop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step_match <= 1'b0;
+    end else begin
+      step_match <= match;
+    end
+  end
 
   // check that two heads on coordinates always give a step
   // Written without an implication operator, which synthesis front ends refuse.

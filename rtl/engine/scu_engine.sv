@@ -132,6 +132,7 @@ module scu_engine #(
   logic        issue_outer;
   logic [15:0] issue_outer_coord;
   logic        issue_done;
+  logic        step_match;
 
   logic                value_a_ce;
   logic [7:0]          value_a_addr;
@@ -174,7 +175,7 @@ module scu_engine #(
     .list_end         (list_end),
     .list_error       (list_error),
     .run_start        (run_start),
-    .match_beat       (beat_valid && beat_match),
+    .match_beat       (step_match),
     .result_line      (result_line),
     .outer_line_entry (outer_valid),
     .latency_valid    (latency_valid),
@@ -352,7 +353,8 @@ module scu_engine #(
     .issue_inner_coord (issue_inner_coord),
     .issue_outer       (issue_outer),
     .issue_outer_coord (issue_outer_coord),
-    .issue_done        (issue_done)
+    .issue_done        (issue_done),
+    .step_match        (step_match)
   );
 
   // Value fetch and output stage
