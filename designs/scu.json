@@ -77,11 +77,20 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/top"
+      "tests/cases/top",
+      "tests/cases/engine"
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +case=workload +seed=1",
+      "+test=case +case=mixed +seed=2",
+      "+test=latency +seed=3",
+      "+test=contention +seed=4",
+      "+test=refill +seed=5",
+      "+test=registers +seed=6",
+      "+test=resets +seed=7",
+      "+test=pll +seed=8",
+      "+test=engine_cases +seed=9"
     ],
     "timescale": "1ns/1ps"
   },

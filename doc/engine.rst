@@ -377,7 +377,9 @@ File               Content
 =================  ==========================================================
 
 A case with ``IDEAL_SPAN`` = 0 does not judge the rate. Otherwise the testbench
-checks ``MATCH_SPAN`` ≤ ``IDEAL_SPAN`` + ``SPAN_SLACK``.
+checks ``IDEAL_SPAN`` ≤ ``MATCH_SPAN`` ≤ ``IDEAL_SPAN`` + ``SPAN_SLACK``. A span
+below the ideal would mean that the count is taken after a buffer, not where the
+co-iteration unit makes its steps.
 
 ==================  ============================================================
 Case                What it exercises

@@ -337,6 +337,11 @@ Address            Name                 Domain   Fields
                                                  ``ahb_haddr[7:0]``
 =================  ===================  =======  ==========================================
 
+All top registers other than ``SCU_ID``, ``PLL_DIV`` and ``PLL_STATUS`` are
+zero after reset; ``PLL_STATUS`` reads 0x3 once the PLL has locked and the core
+runs on ``CLKOUT``. ``REFILL_CTRL`` and bits outside the named fields read as
+zero. A write to a read-only register is answered OKAY and has no effect.
+
 Refill
 ~~~~~~
 
@@ -344,8 +349,8 @@ Refill
 line, one 32-byte beat per line, in INCR bursts of at most 16 beats that never
 cross a 512-byte boundary, ID 0. Bank lines wrap within the bank. A response
 other than OKAY, or with an ID other than 0, sets ``ERROR`` and records the
-first such response; a read beat with an error response is not written to the
-bank. ``DONE`` is set once every burst has completed. ``START`` while ``BUSY``
+first such response (its RRESP or BRESP, which is OKAY for a wrong ID alone);
+a read beat with an error response or a wrong ID is not written to the bank. ``DONE`` is set once every burst has completed. ``START`` while ``BUSY``
 is ignored.
 
 Concurrent requests

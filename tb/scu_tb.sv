@@ -74,8 +74,6 @@ module scu_tb;
   logic         irq;
   logic [11:0]  scan_out;
 
-  logic clock_check = 1'b1;
-
   scu dut (
     .ref_clk       (ref_clk),
     .fab_clk       (fab_clk),
@@ -134,9 +132,6 @@ module scu_tb;
     .scan_out      (scan_out)
   );
 
-  // The port is the only subordinate, so its own HREADYOUT closes the loop.
-  assign ahb_hready = ahb_hreadyout;
-
   scu_tb_ahb_manager u_ahb (
     .hclk      (fab_clk),
     .hresetn   (fab_rst_n),
@@ -146,6 +141,7 @@ module scu_tb;
     .hwrite    (ahb_hwrite),
     .hsize     (ahb_hsize),
     .hwdata    (ahb_hwdata),
+    .hready    (ahb_hready),
     .hreadyout (ahb_hreadyout),
     .hresp     (ahb_hresp),
     .hrdata    (ahb_hrdata)
@@ -192,7 +188,6 @@ module scu_tb;
   scu_tb_axi_checker u_axi_checker (
     .aclk               (axi_aclk),
     .aresetn            (axi_aresetn),
-    .clock_check_enable (clock_check),
     .awid               (axi_awid),
     .awaddr             (axi_awaddr),
     .awlen              (axi_awlen),
@@ -228,8 +223,7 @@ module scu_tb;
 
   // clocks
   initial begin
-    if ($value$plusargs("period_ns=%f", ref_period_ns))
-      ;
+    void'($value$plusargs("period_ns=%f", ref_period_ns));
     forever #(ref_period_ns * 0.5 * 1ns) ref_clk = ~ref_clk;
   end
 
@@ -249,7 +243,7 @@ module scu_tb;
     if (core_must_hold)
       fail("axi_aresetn fell while the core had to keep its state");
 
-  // shared state
+  // test state
   string test_name = "workload";
   string case_name = "workload";
   int seed = 1;
@@ -489,6 +483,8 @@ module scu_tb;
 
     folder = {"tests/cases/top/", name, "/"};
     note($sformatf("case %s", name));
+    if (!require_files(folder, '{"mem_in.hex", "bank_out.hex", "regs.hex"}))
+      return;
     for (int line = 0; line < MEMORY_LINES; line++)
       u_memory.lines[line] = '0;
     for (int k = 0; k < 28; k++)
@@ -523,11 +519,15 @@ module scu_tb;
       registers.write(engine_register(engine, LIST_LEN), case_registers[7 * engine + 1]);
     end
     start_cycle = core_cycles;
+    if (measure)
+      $display("FIGURE workload_start_ns %0d", longint'($realtime / 1ns));
     for (int engine = 0; engine < 4; engine++)
       registers.write(engine_register(engine, ENGINE_CTRL), 32'h1);
     note("engine lists started");
     for (int engine = 0; engine < 4; engine++)
       engine_wait(engine, status);
+    if (measure)
+      $display("FIGURE workload_end_ns %0d", longint'($realtime / 1ns));
     note($sformatf("engine lists done within %0d core cycles", core_cycles - start_cycle));
     if (irq !== 1'b1)
       fail("irq low with every engine's list done and enabled");
@@ -566,6 +566,111 @@ module scu_tb;
     end
     registers.write(IRQ_STATUS, 32'hF);
     compare_banks({"case ", name});
+  endtask
+
+  // Fail when a case file is missing, since a missing file would read as zeros.
+  function automatic bit require_files(string folder, string names [$]);
+    int file;
+    foreach (names[k]) begin
+      file = $fopen({folder, names[k]}, "r");
+      if (file == 0) begin
+        fail($sformatf("cannot read %s%s", folder, names[k]));
+        return 0;
+      end
+      $fclose(file);
+    end
+    return 1;
+  endfunction
+
+  // Read the case names of the reference model's engine cases.
+  task automatic read_index(string path, ref string names [$]);
+    int file;
+    string line;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot read %s", path));
+      return;
+    end
+    while ($fgets(line, file) != 0) begin
+      while (line.len() > 0 && line[line.len() - 1] inside {8'd10, 8'd13, 8'd32})
+        line = line.substr(0, line.len() - 2);
+      if (line.len() > 0 && line[0] != "#" && line[0] != "/")
+        names.push_back(line);
+    end
+    $fclose(file);
+  endtask
+
+  // Run one engine case on a fresh engine, with the other engines idle.
+  task automatic run_engine_case(string name, int engine);
+    string folder;
+    logic [31:0] status;
+    logic [31:0] value;
+    int ideal_span;
+
+    folder = {"tests/cases/engine/", name, "/"};
+    if (!require_files(folder, '{"bank_in.hex", "bank_out.hex", "regs.hex"}))
+      return;
+    for (int k = 0; k < 28; k++)
+      case_registers[k] = 'x;
+    for (int line = 0; line < 1024; line++)
+      bank_expected[line] = 'x;
+    $readmemh({folder, "bank_in.hex"}, u_memory.lines, 0, 1023);
+    $readmemh({folder, "bank_out.hex"}, bank_expected);
+    $readmemh({folder, "regs.hex"}, case_registers, 0, 6);
+    for (int k = 0; k < 7; k++)
+      if ($isunknown(case_registers[k])) begin
+        fail($sformatf("%sregs.hex: line %0d missing", folder, k));
+        return;
+      end
+    for (int line = 0; line < 1024; line++)
+      if ($isunknown(bank_expected[line])) begin
+        fail($sformatf("%sbank_out.hex: line %0d missing", folder, line));
+        return;
+      end
+
+    // Reset the core between cases, since each case expects a fresh engine.
+    @(posedge fab_clk);
+    core_rst_n = 1'b0;
+    #30ns;
+    core_rst_n = 1'b1;
+    wait_core_ready(5000, "the reset before a case");
+
+    for (int bank = 0; bank < 4; bank++)
+      refill(0, 64'(bank) * 8192, bank * 256, 256);
+    engine_start(engine, int'(case_registers[0]), int'(case_registers[1]));
+    engine_wait(engine, status);
+    if (status !== case_registers[2])
+      fail($sformatf("engine case %s on engine %0d: STATUS %h, expected %h", name, engine, status,
+                     case_registers[2]));
+    registers.read(engine_register(engine, MATCHES), value);
+    if (value !== case_registers[3])
+      fail($sformatf("engine case %s on engine %0d: MATCHES %0d, expected %0d", name, engine, value,
+                     case_registers[3]));
+    registers.read(engine_register(engine, OUT_COUNT), value);
+    if (value !== case_registers[4])
+      fail($sformatf("engine case %s on engine %0d: OUT_COUNT %h, expected %h", name, engine, value,
+                     case_registers[4]));
+    registers.read(engine_register(engine, MATCH_SPAN), value);
+    ideal_span = int'(case_registers[5]);
+    if (ideal_span > 0 && (int'(value) < ideal_span || int'(value) > ideal_span + int'(case_registers[6])))
+      fail($sformatf("engine case %s on engine %0d: MATCH_SPAN %0d outside %0d to %0d", name, engine,
+                     value, ideal_span, ideal_span + int'(case_registers[6])));
+    compare_banks({"engine case ", name});
+  endtask
+
+  // test: the engine cases, run through the top on each engine in turn
+  task automatic test_engine_cases();
+    string names [$];
+    read_index("tests/cases/engine/index.txt", names);
+    if (names.size() == 0)
+      fail("no engine cases listed");
+    u_memory.ready_percent = 90;
+    u_memory.valid_percent = 90;
+    u_memory.delay_max = 4;
+    foreach (names[k]) begin
+      note($sformatf("engine case %s on engine %0d", names[k], k % 4));
+      run_engine_case(names[k], k % 4);
+    end
   endtask
 
   // test: crossbar read latency for every engine and bank
@@ -947,6 +1052,24 @@ module scu_tb;
       registers.wait_result(tags[k], results[k], errors[k]);
     registers.check(IRQ_ENABLE, 32'h15);
 
+    // our transfers right behind another subordinate's wait states
+    tags[0] = registers.issue(1, IRQ_ENABLE, 32'h2A, 3'd2, 2'b10, 0);
+    tags[1] = registers.issue(1, IRQ_ENABLE, 32'h0C, 3'd2);
+    tags[2] = registers.issue(0, IRQ_ENABLE, 32'h0, 3'd2, 2'b10, 0);
+    tags[3] = registers.issue(0, IRQ_ENABLE, 32'h0, 3'd2);
+    tags[4] = registers.issue(1, IRQ_ENABLE, 32'h3F, 3'd2, 2'b10, 0);
+    tags[5] = registers.issue(0, SCU_ID, 32'h0, 3'd2);
+    for (int k = 0; k < 6; k++)
+      registers.wait_result(tags[k], results[k], errors[k]);
+    if (errors[1] || errors[3] || errors[5])
+      fail("transfer after another subordinate's wait states answered ERROR");
+    if (results[3] !== 32'h0C)
+      fail($sformatf("IRQ_ENABLE read behind another subordinate gave %h, expected 0000000c",
+                     results[3]));
+    if (results[5] !== {16'h5C00, 8'h00, 8'(lanes)})
+      fail($sformatf("SCU_ID read behind another subordinate gave %h", results[5]));
+    registers.write(IRQ_ENABLE, 32'h15);
+
     // back-to-back transfers to one address keep their order
     note("back-to-back transfers");
     tags[0] = registers.issue(1, IRQ_ENABLE, 32'h2A, 3'd2);
@@ -1065,6 +1188,8 @@ module scu_tb;
     bit error;
     realtime deadline;
 
+    u_ahb.foreign_percent = 0;
+    u_ahb.gap_percent = 0;
     tag = registers.issue(write, address, wdata);
     deadline = $realtime + 2us;
     while (!(u_ahb.data_valid && u_ahb.data_phase.tag == tag) && $realtime < deadline)
@@ -1092,6 +1217,8 @@ module scu_tb;
       fail($sformatf("write to %s in the first cycle after a fabric reset answered ERROR",
                      registers.name(next_address)));
     registers.check(next_address, next_data);
+    u_ahb.foreign_percent = 10;
+    u_ahb.gap_percent = 15;
   endtask
 
   // Issue a write in the first fabric cycle after a core reset ends; the
@@ -1100,8 +1227,12 @@ module scu_tb;
     int tag;
     logic [31:0] rdata;
     bit error;
+    u_ahb.foreign_percent = 0;
+    u_ahb.gap_percent = 0;
     tag = registers.issue(1, address, data);
     registers.wait_result(tag, rdata, error);
+    u_ahb.foreign_percent = 10;
+    u_ahb.gap_percent = 15;
     landed = !error;
     note($sformatf("write to %s in the first cycle after the core reset answered %s",
                    registers.name(address), error ? "ERROR" : "OKAY"));
@@ -1319,11 +1450,14 @@ module scu_tb;
     check_core_period(ref_period_ns, "with the PLL held in reset");
     registers.check(SCU_ID, {16'h5C00, 8'h00, 8'(lanes)});
     registers.check(PLL_CTRL, 32'h1);
+    registers.write(PLL_DIV, 32'd40);
+    check_core_period(ref_period_ns, "after a PLL_DIV write with the PLL held in reset");
     u_axi_checker.longest_period = 0;
     registers.write(PLL_CTRL, 32'h0);
     wait_pll_settled("PLL_CTRL cleared", 0);
-    check_core_period(4.0 * ref_period_ns / 47, "after the PLL left reset");
+    check_core_period(4.0 * ref_period_ns / 40, "after the PLL left reset");
     registers.check(PLL_STATUS, 32'h3);
+    change_divider(47, "PLL_DIV 47");
     core_must_hold = 0;
 
     // lock loss in mid-traffic
@@ -1376,9 +1510,13 @@ module scu_tb;
     #100ns;
     @(posedge fab_clk);
     #0.3ns;
+    u_ahb.foreign_percent = 0;
+    u_ahb.gap_percent = 0;
     ref_rst_n = 1'b1;
     tag = registers.issue(0, PLL_DIV, 32'h0);
     registers.wait_result(tag, rdata, error);
+    u_ahb.foreign_percent = 10;
+    u_ahb.gap_percent = 15;
     if (!error && rdata !== 32'd47)
       fail($sformatf("PLL_DIV read in the first cycle after a reference reset gave %h", rdata));
     note($sformatf("PLL_DIV read in the first cycle after the reference reset answered %s",
@@ -1404,8 +1542,7 @@ module scu_tb;
   // watchdog
   int timeout_us = 200;
   initial begin
-    if ($value$plusargs("timeout_us=%d", timeout_us))
-      ;
+    void'($value$plusargs("timeout_us=%d", timeout_us));
     #(timeout_us * 1us);
     fail($sformatf("watchdog: run not finished after %0d us", timeout_us));
     $display("BENCH FAIL");
@@ -1416,12 +1553,9 @@ module scu_tb;
   initial begin
     $timeformat(-9, 3, " ns", 12);
     pll_model_pkg::lock_time_ns = 300;
-    if ($value$plusargs("test=%s", test_name))
-      ;
-    if ($value$plusargs("case=%s", case_name))
-      ;
-    if ($value$plusargs("seed=%d", seed))
-      ;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("seed=%d", seed));
     random_seed(seed);
     note($sformatf("test %s, seed %0d, ref_clk period %0.3f ns", test_name, seed, ref_period_ns));
 
@@ -1436,12 +1570,14 @@ module scu_tb;
       "registers": test_registers();
       "resets": test_resets();
       "pll": test_pll();
+      "engine_cases": test_engine_cases();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     wait_fab(10);
-    note($sformatf("%0d ring flits checked, %0d AHB transfers, %0d AXI beats read, %0d written",
-                   u_ring.checked, u_ahb.transfers, u_memory.read_beats, u_memory.write_beats));
+    note($sformatf("%0d ring flits checked, %0d AHB transfers, %0d to another subordinate",
+                   u_ring.checked, u_ahb.transfers, u_ahb.foreign_transfers));
+    note($sformatf("%0d AXI beats read, %0d written", u_memory.read_beats, u_memory.write_beats));
     note($sformatf("at most %0d read and %0d write bursts outstanding", u_memory.most_reads,
                    u_memory.most_writes));
     if (u_ring.checked < 100)

@@ -9,6 +9,7 @@ module scu_tb_ahb_manager (
   output logic        hwrite,
   output logic [2:0]  hsize,
   output logic [31:0] hwdata,
+  output logic        hready,
   input  logic        hreadyout,
   input  logic        hresp,
   input  logic [31:0] hrdata
@@ -28,8 +29,16 @@ module scu_tb_ahb_manager (
   bit data_valid = 0;
   register_request_t data_phase;
   int data_waits = 0;
-  int gap_percent = 0;
+  int gap_percent = 15;
+  int foreign_percent = 10;
   int transfers = 0;
+  int foreign_transfers = 0;
+
+  // Model a second subordinate with wait states, which owns the data phase
+  // of every unselected transfer and then drives HREADY.
+  bit other_phase = 0;
+  logic other_ready = 1'b1;
+  assign hready = other_phase ? other_ready : hreadyout;
 
   task automatic drive_idle();
     hsel = 1'(random32());
@@ -39,8 +48,24 @@ module scu_tb_ahb_manager (
     hsize = 3'd2;
   endtask
 
+  function automatic register_request_t foreign_request();
+    register_request_t request;
+    request.select = 0;
+    request.trans = 2'b10;
+    request.write = 1'(random32());
+    request.size = 3'd2;
+    request.address = 16'(random32());
+    request.wdata = random32();
+    request.tag = -1;
+    return request;
+  endfunction
+
   function automatic void finish_data_phase(bit error, logic [31:0] data);
-    if (!data_phase.select || data_phase.trans == IDLE) begin
+    if (data_phase.tag < 0) begin
+      foreign_transfers++;
+      return;
+    end
+    if (data_phase.trans == IDLE) begin
       if (error || data_waits != 0)
         fail($sformatf("AHB: %s %s at %h answered with %0d waits and %s",
                        data_phase.select ? "selected" : "unselected",
@@ -62,17 +87,17 @@ module scu_tb_ahb_manager (
       // sample what the edge takes
       @(posedge hclk);
       if (hresetn === 1'b1) begin
-        if (hreadyout === 1'b1) begin
+        if (hready === 1'b1) begin
           if (data_valid)
-            finish_data_phase(hresp === 1'b1, hrdata);
+            finish_data_phase(!other_phase && hresp === 1'b1, hrdata);
           data_valid = address_valid;
           data_phase = address_phase;
           data_waits = 0;
           address_valid = 0;
         end
         else begin
-          if (hreadyout !== 1'b0)
-            fail("AHB: HREADYOUT unknown");
+          if (hready !== 1'b0)
+            fail("AHB: HREADY unknown");
           if (data_valid) begin
             data_waits++;
             if (data_waits == WAIT_LIMIT) begin
@@ -89,9 +114,14 @@ module scu_tb_ahb_manager (
       @(negedge hclk);
       if (!address_valid && hresetn === 1'b1 && registers.requests.size() > 0 &&
           !random_percent(gap_percent)) begin
-        address_phase = registers.requests.pop_front();
+        if (random_percent(foreign_percent))
+          address_phase = foreign_request();
+        else
+          address_phase = registers.requests.pop_front();
         address_valid = 1;
       end
+      other_phase = data_valid && !data_phase.select && data_phase.trans != IDLE;
+      other_ready = random_percent(60);
       if (address_valid) begin
         hsel = address_phase.select;
         htrans = address_phase.trans;

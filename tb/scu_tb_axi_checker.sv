@@ -3,7 +3,6 @@
 module scu_tb_axi_checker (
   input  logic         aclk,
   input  logic         aresetn,
-  input  logic         clock_check_enable,
 
   input  logic [3:0]   awid,
   input  logic [47:0]  awaddr,
@@ -196,7 +195,7 @@ module scu_tb_axi_checker (
     end
     last_edge = now;
     clock_edges++;
-    if (clock_check_enable && clock_edges > 3 && width < 0.42ns) begin
+    if (clock_edges > 3 && width < 0.42ns) begin
       #1ps;
       if (aresetn !== 1'b0)
         violation($sformatf("axi_aclk pulse of %0.3f ns with the core out of reset", width / 1ns));

@@ -69,7 +69,6 @@ module scu_tb_axi_memory #(
   int write_bursts = 0;
   int read_beats = 0;
   int write_beats = 0;
-  int busy_cycles = 0;
   int most_reads = 0;
   int most_writes = 0;
 
@@ -114,11 +113,6 @@ module scu_tb_axi_memory #(
     write_bursts = 0;
     read_beats = 0;
     write_beats = 0;
-    busy_cycles = 0;
-  endfunction
-
-  function automatic int outstanding();
-    return read_queue.size() + write_queue.size() + response_queue.size();
   endfunction
 
   // Drop every burst in flight, as a subordinate does at its reset.
@@ -227,8 +221,6 @@ module scu_tb_axi_memory #(
         end
       end
 
-      if (outstanding() > 0)
-        busy_cycles++;
       if (read_queue.size() > most_reads)
         most_reads = read_queue.size();
       if (write_queue.size() + response_queue.size() > most_writes)

@@ -34,10 +34,6 @@ package scu_tb_pkg;
   // status bits
   localparam int STATUS_BUSY = 0;
   localparam int STATUS_DONE = 1;
-  localparam int STATUS_ERROR = 2;
-  localparam int STATUS_START_IGNORED = 3;
-  localparam int IRQ_REFILL_DONE = 4;
-  localparam int IRQ_REFILL_ERROR = 5;
 
   // command codes
   localparam int OP_NOP = 0;
