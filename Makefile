@@ -9,6 +9,7 @@ LANES ?= 6
 include flow/flow.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include scripts/pll.mk
 
 CHECKS = build/checks
 
