@@ -52,7 +52,8 @@
       "+test=contention +cases=all +ready_pct=85 +perturb=1 +shuffle=1 +seed=3 +reset_case=workload",
       "+test=contention +cases=all +ready_pct=55 +shuffle=1 +seed=4 +reset_case=union_reduce",
       "+test=contention +cases=all +ready_pct=25 +perturb=1 +shuffle=1 +seed=5 +reset_case=fp_special",
-      "+test=contention +cases=all +ready_pct=95 +perturb=1 +shuffle=1 +seed=6 +reset_case=interleaved"
+      "+test=contention +cases=all +ready_pct=95 +perturb=1 +shuffle=1 +seed=6 +reset_case=interleaved",
+      "+test=contention +cases=all +ready_pct=60 +perturb=1 +shuffle=1 +seed=7 +reset_case=wide_coordinates"
     ]
   },
   "spec": "doc/engine.rst",

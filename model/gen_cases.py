@@ -364,6 +364,7 @@ PRODUCT_PAIRS = [
     (0x7F00, 0x4000), (0x7F7F, 0xFF7F), (0x2000, 0x2000), (0x1F80, 0x2000),
     (0x9F80, 0x2000), (0x3FFF, 0x3FFF), (0x0080, 0x3F80), (0x00FF, 0x3F7F),
     (0x00FF, 0x3F00), (0x7F7F, 0x3F80), (0x4000, 0x7F7F), (0xBFFF, 0x7F00),
+    (0x7F82, 0x3F80), (0xFF84, 0x0000), (0x7F88, 0x7F80), (0x7F90, 0xBF80), (0xFFA0, 0x8000),
 ]
 
 SUM_PAIRS = [
@@ -373,6 +374,7 @@ SUM_PAIRS = [
     (0x8001, 0x8000), (0x7FC0, 0x3F80), (0x7F80, 0xFF80), (0x7F80, 0xFF7F),
     (0xFF80, 0x7F7F), (0x3F80, 0xBF80), (0x4000, 0x3380), (0x3F80, 0x3380),
     (0x3F80, 0x33C0), (0x3F80, 0xB380), (0x3F80, 0xB300), (0x7F7F, 0x7380),
+    (0x7F82, 0x3F80), (0xFF84, 0x7F80), (0x7F88, 0xFF80), (0x7F90, 0x0000), (0xFFA0, 0x8000),
 ]
 
 # reduce terms, one sequence per lane, with B at 1.0 so that each term is the A value
@@ -389,24 +391,69 @@ REDUCE_LANES = [
 
 
 def pair_blocks(pairs, lanes):
-    # spread the pairs over the stored lanes and put noise in the slots above
+    # give every lane every pair in both operand orders, with noise in the slots above
+    both = pairs + [(b, a) for a, b in pairs]
     blocks_a = {}
     blocks_b = {}
-    for block in range(-(-len(pairs) // lanes)):
-        chosen = [pairs[(lanes * block + lane) % len(pairs)] for lane in range(lanes)]
+    for block in range(len(both)):
+        chosen = [both[(block + lane) % len(both)] for lane in range(lanes)]
         noise = [(0x7FC0, 0x7F80)] * (8 - lanes)
         blocks_a[block] = [a for a, _ in chosen + noise]
         blocks_b[block] = [b for _, b in chosen + noise]
     return blocks_a, blocks_b
 
 
+def power_of_two(sign, exponent):
+    return sign | (127 - exponent) << 7
+
+
+def cancelling_terms(fiber, lane):
+    # Four terms whose pair sums are 1 and -(1 - 2^-depth), in either order and
+    # either sign, so that the final sum cancels down to 2^-depth.
+    depth = (fiber + lane) % 24 + 1
+    sign = ((fiber + lane) // 2 + lane) % 2 << 15
+    one = sign | 0x3F80
+    tiny = power_of_two(sign, depth)
+    minus_one = one ^ 0x8000
+    if (fiber + lane // 2) % 2 == 0:
+        return [one, 0x0000, minus_one, tiny]
+    return [minus_one, tiny, one, 0x0000]
+
+
+def pair_sum_terms(fiber, lane):
+    # Eight terms whose partial sums are 1 and -(1 - 2^-depth) in each pair, so that
+    # the low and high pair sums both cancel, each to its own depth.
+    low_depth = (fiber + lane) % 24 + 1
+    high_depth = (fiber + lane + 12) % 24 + 1
+    low_sign = (fiber + lane) % 2 << 15
+    high_sign = low_sign ^ ((fiber // 2 + lane) % 2 << 15)
+    return [low_sign | 0x3F80, low_sign ^ 0xBF80, high_sign | 0x3F80, high_sign ^ 0xBF80,
+            0x0000, power_of_two(low_sign, low_depth), 0x0000, power_of_two(high_sign, high_depth)]
+
+
+def accumulate_terms(fiber, lane):
+    # Twelve terms that take each partial sum to -(1 - 2^-depth) and then add 1,
+    # so that the accumulating adder cancels to a different depth in each slot.
+    terms = [0] * 12
+    for slot in range(4):
+        depth = (4 * fiber + slot + lane) % 24 + 1
+        sign = (fiber + slot + lane) % 2 << 15
+        terms[slot] = sign ^ 0xBF80
+        terms[slot + 4] = power_of_two(sign, depth)
+        terms[slot + 8] = sign | 0x3F80
+    return terms
+
+
 def case_fp_special(case):
     lanes = case.lanes
-    product_blocks = -(-len(PRODUCT_PAIRS) // lanes)
-    sum_blocks = -(-len(SUM_PAIRS) // lanes)
-    reduce_fibers = -(-len(REDUCE_LANES) // lanes)
+    product_blocks = 2 * len(PRODUCT_PAIRS)
+    sum_blocks = 2 * len(SUM_PAIRS)
+    reduce_fibers = len(REDUCE_LANES)
+    cancel_fibers = 24
+    pair_fibers = 12
+    accumulate_fibers = 6
 
-    # place three fiber sets in the same chunk SRAMs, at different bases
+    # place five fiber sets in the same chunk SRAMs, at different bases
     run_of = list(range(product_blocks))
     products = {0: [[3]], 1: [run_of], 2: [[3]], 3: [run_of]}
     run_of = list(range(sum_blocks))
@@ -417,18 +464,25 @@ def case_fp_special(case):
                1: [six] * reduce_fibers + [[], [7]],
                2: [[1 + 2 * index for index in range(reduce_fibers + 2)]],
                3: [six] * reduce_fibers + [[3], [7]]}
-    sets = [products, sums, reduces]
+    four = list(range(4))
+    outer = list(range(2, 2 * cancel_fibers + 2, 2))
+    cancels = {0: [outer], 1: [four] * cancel_fibers, 2: [outer], 3: [four] * cancel_fibers}
+    deep_fibers = [list(range(8))] * pair_fibers + [list(range(12))] * accumulate_fibers
+    deep_outer = list(range(2, 2 * len(deep_fibers) + 2, 2))
+    deep = {0: [deep_outer], 1: deep_fibers, 2: [deep_outer], 3: deep_fibers}
+    sets = [products, sums, reduces, cancels, deep]
     layouts = []
     for scanner in range(4):
         arrays = []
         base = 0
         for number, fibers in enumerate(sets):
             segments, coordinates = level_arrays(fibers[scanner])
-            arrays += [(base, segments), (base + 16, coordinates)]
-            layouts.append((number, scanner, base, base + 16))
-            base += 80
+            coordinate_base = base + lines_for(len(segments)) * 16
+            arrays += [(base, segments), (coordinate_base, coordinates)]
+            layouts.append((number, scanner, base, coordinate_base))
+            base = coordinate_base + lines_for(len(coordinates)) * 16
         case.commands.append(case.chunk_load(scanner, arrays, 0))
-    bases = {number: ([0] * 4, [0] * 4) for number in range(3)}
+    bases = {number: ([0] * 4, [0] * 4) for number in range(len(sets))}
     for number, scanner, segment_base, coordinate_base in layouts:
         bases[number][0][scanner] = segment_base
         bases[number][1][scanner] = coordinate_base
@@ -457,9 +511,8 @@ def case_fp_special(case):
         for position in range(6):
             slots = []
             for lane in range(8):
-                sequence = fiber * lanes + lane
-                if lane < lanes and sequence < len(REDUCE_LANES):
-                    slots.append(REDUCE_LANES[sequence][position])
+                if lane < lanes:
+                    slots.append(REDUCE_LANES[(fiber + lane) % len(REDUCE_LANES)][position])
                 else:
                     slots.append(ordinary_bf16(case.rng))
             blocks_a[6 * fiber + position] = slots
@@ -470,6 +523,34 @@ def case_fp_special(case):
     case.commands.append(case.value_load(TARGET_VALUE_A, blocks_a, 1))
     case.commands.append(case.value_load(TARGET_VALUE_B, blocks_b, 2))
     stage_run(case, Operands(reduces, {}, {}), bases[2], 3)
+
+    # check the normalizing shift after cancellation, every depth in every lane
+    blocks_a = {}
+    for fiber in range(cancel_fibers):
+        terms = [cancelling_terms(fiber, lane) for lane in range(lanes)]
+        for position in range(4):
+            slots = [terms[lane][position] for lane in range(lanes)]
+            blocks_a[4 * fiber + position] = slots + [ordinary_bf16(case.rng) for _ in range(8 - lanes)]
+    # B stays at 1.0 for this RUN and the next
+    deep_positions = 8 * pair_fibers + 12 * accumulate_fibers
+    blocks_b = {position: [0x3F80] * 8 for position in range(max(4 * cancel_fibers, deep_positions))}
+    case.commands.append(case.value_load(TARGET_VALUE_A, blocks_a, 1))
+    case.commands.append(case.value_load(TARGET_VALUE_B, blocks_b, 2))
+    stage_run(case, Operands(cancels, {}, {}), bases[3], 3)
+
+    # check the same in the pair adders and the accumulating adder
+    sequences = [pair_sum_terms] * pair_fibers + [accumulate_terms] * accumulate_fibers
+    blocks_a = {}
+    position = 0
+    for fiber, maker in enumerate(sequences):
+        number = fiber if fiber < pair_fibers else fiber - pair_fibers
+        terms = [maker(number, lane) for lane in range(lanes)]
+        for index in range(len(terms[0])):
+            slots = [terms[lane][index] for lane in range(lanes)]
+            blocks_a[position] = slots + [ordinary_bf16(case.rng) for _ in range(8 - lanes)]
+            position += 1
+    case.commands.append(case.value_load(TARGET_VALUE_A, blocks_a, 1))
+    stage_run(case, Operands(deep, {}, {}), bases[4], 3)
     case.list_addr = case.place_list(3)
 
 
@@ -562,6 +643,73 @@ def case_load_wrap(case):
     case.list_addr = case.place_list(first=3 * 256 + 253)
 
 
+def slots_toggle(coordinates):
+    # every bit is seen as 0 and as 1 in each of the four entries of a word
+    for slot in range(4):
+        values = coordinates[slot::4]
+        ones = 0
+        zeros = 0
+        for value in values:
+            ones |= value
+            zeros |= ~value & 0xFFFF
+        if ones != 0xFFFF or zeros != 0xFFFF:
+            return False
+    return True
+
+
+def case_wide_coordinates(case):
+    rng = case.rng
+
+    # draw coordinates over the whole 16-bit range until each scanner's words toggle every bit
+    while True:
+        pool = rng.sample(range(1 << 16), 52)
+        shared = pool[:12]
+        outer_a = sorted(shared + pool[12:32])
+        outer_b = sorted(shared + pool[32:])
+        fibers_a = {coordinate: random_fiber(rng, rng.randint(0, 3), 1 << 16) for coordinate in outer_a}
+        fibers_b = {coordinate: random_fiber(rng, rng.randint(0, 3), 1 << 16) for coordinate in outer_b}
+        for coordinate in shared:
+            kept = rng.sample(fibers_a[coordinate], min(2, len(fibers_a[coordinate])))
+            fibers_b[coordinate] = sorted(set(fibers_b[coordinate]) | set(kept))
+        inner_a = [fibers_a[coordinate] for coordinate in outer_a]
+        inner_b = [fibers_b[coordinate] for coordinate in outer_b]
+        levels = [outer_a, sum(inner_a, []), outer_b, sum(inner_b, [])]
+        if all(slots_toggle(coordinates) for coordinates in levels):
+            break
+    operands = two_level(rng, outer_a, inner_a, outer_b, inner_b)
+    layout = {scanner: (8, 64) for scanner in range(4)}
+    bases = stage_operands(case, operands, BANKS, layout)
+    stage_run(case, operands, bases, 3, union=1, write_each=1)
+    case.list_addr = case.place_list(3)
+
+
+def case_empty_sides(case):
+    rng = case.rng
+
+    # full fibers that match throughout, and between them fibers with one empty side
+    outer = list(range(3, 51, 3))
+    inner_a = []
+    inner_b = []
+    for index, _ in enumerate(outer):
+        fiber = random_fiber(rng, 16, 40)
+        side = random_fiber(rng, rng.randint(1, 4), 40)
+        if index % 4 == 1:
+            inner_a.append(side)
+            inner_b.append([])
+        elif index % 4 == 3:
+            inner_a.append([])
+            inner_b.append(side)
+        else:
+            inner_a.append(fiber)
+            inner_b.append(list(fiber))
+    operands = two_level(rng, outer, inner_a, outer, inner_b)
+    bases = stage_operands(case, operands, BANKS)
+    stage_run(case, operands, bases, 3)
+    case.list_addr = case.place_list(3)
+    case.judge_rate = True
+    case.slack = 0
+
+
 def resident_workload(rng, outer_count, fiber_length, universe):
     outer = random_fiber(rng, outer_count, 2 * outer_count)
     inner = [random_fiber(rng, fiber_length, universe) for _ in outer]
@@ -598,6 +746,8 @@ ENGINE_CASES = [
     ("list_of_four", case_list_of_four),
     ("load_wrap", case_load_wrap),
     ("workload", case_workload),
+    ("wide_coordinates", case_wide_coordinates),
+    ("empty_sides", case_empty_sides),
 ]
 
 

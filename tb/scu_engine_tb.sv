@@ -108,6 +108,7 @@ module scu_engine_tb;
   int unsigned  done_pulses = 0;
   longint       done_cycle = 0;
   logic         done_last = 1'b0;
+  logic         start_last = 1'b0;
   int unsigned  csr_accepts = 0;
   longint       csr_accept_cycle = 0;
   logic         read_pending = 1'b0;
@@ -187,6 +188,7 @@ module scu_engine_tb;
       read_pending <= 1'b0;
       list_running <= 1'b0;
       done_last <= 1'b0;
+      start_last <= 1'b0;
       ignored_expected <= 1'b0;
       reset_held <= 1'b1;
       if (reset_acted && {csr_ready, csr_rvalid, csr_done} !== 3'b000)
@@ -226,7 +228,8 @@ module scu_engine_tb;
       if (csr_done === 1'b1) begin
         if (!list_running)
           fail("csr_done pulses with no list running");
-        if (done_last)
+        // Two empty lists started in consecutive cycles end in consecutive cycles.
+        if (done_last && !start_last)
           fail("csr_done is high for more than one cycle");
         done_pulses++;
         done_cycle = cycle;
@@ -238,6 +241,7 @@ module scu_engine_tb;
       end else if (accepted && csr_write && csr_addr[7:2] == STATUS_ADDR[7:2] && csr_wdata[3]) begin
         ignored_expected <= 1'b0;
       end
+      start_last <= start_accepted && (!list_running || csr_done === 1'b1);
       if (start_accepted && (!list_running || csr_done === 1'b1)) begin
         list_starts++;
         list_running <= 1'b1;
@@ -686,6 +690,30 @@ module scu_engine_tb;
     repeat (20) @(negedge clk);
     if (done_pulses != pulses)
       fail($sformatf("case %s: csr_done after the reset", name));
+
+    // Reset again just after the first bank write, so that lane results are still in flight.
+    // Nothing may leave the engine after the reset, and the case then runs in full.
+    load_case(name, ok);
+    csr_write_reg(LIST_ADDR_ADDR, regs[0]);
+    csr_write_reg(LIST_LEN_ADDR, regs[1]);
+    u_banks.clear_counts();
+    pulses = done_pulses;
+    csr_issue(1'b1, CTRL_ADDR, 32'h1, start);
+    while (u_banks.writes == 0 && done_pulses == pulses && cycle - start < case_timeout)
+      @(negedge clk);
+    delay = draw() % 4;
+    length = 1 + draw() % 2;
+    repeat (delay) @(negedge clk);
+    if (done_pulses != pulses)
+      $display("case %s: the list ended before the reset after its first bank write", name);
+    else
+      $display("case %s: reset for %0d cycles at %0d cycles after START, %0d after the first bank write",
+               name, length, cycle - start, delay);
+    pulses = done_pulses;
+    apply_reset(length);
+    repeat (20) @(negedge clk);
+    if (done_pulses != pulses)
+      fail($sformatf("case %s: csr_done after the reset", name));
   endtask
 
   // Run one case and check the banks and registers.
@@ -857,6 +885,45 @@ module scu_engine_tb;
     end
   endtask
 
+  // Write START in two consecutive cycles. An empty list ends at each of them, while a list that
+  // runs ignores the second.
+  task automatic run_start_pairs();
+    longint first;
+    longint second;
+    int unsigned pulses;
+    logic [9:0] addr;
+
+    // two empty lists
+    csr_write_reg(LIST_LEN_ADDR, 32'h0);
+    pulses = done_pulses;
+    csr_issue(1'b1, CTRL_ADDR, 32'h1, first);
+    csr_issue(1'b1, CTRL_ADDR, 32'h1, second);
+    repeat (3) @(negedge clk);
+    if (second != first + 1)
+      fail("START pair: the two writes were not accepted in consecutive cycles");
+    if (done_pulses != pulses + 2)
+      fail($sformatf("START pair: %0d csr_done pulses for two empty lists, expected 2", done_pulses - pulses));
+    expect_reg(STATUS_ADDR, STATUS_FIELDS, STATUS_DONE, "START pair on an empty list");
+
+    // a list of one NOP
+    addr = 10'(draw());
+    u_banks.write_line(int'(addr), '0);
+    csr_write_reg(LIST_ADDR_ADDR, 32'(addr));
+    csr_write_reg(LIST_LEN_ADDR, 32'h1);
+    pulses = done_pulses;
+    csr_issue(1'b1, CTRL_ADDR, 32'h1, first);
+    csr_issue(1'b1, CTRL_ADDR, 32'h1, second);
+    while (done_pulses == pulses && cycle - first < 64)
+      @(negedge clk);
+    repeat (3) @(negedge clk);
+    if (done_pulses != pulses + 1)
+      fail($sformatf("START pair: %0d csr_done pulses for a list of one NOP, expected 1", done_pulses - pulses));
+    expect_reg(STATUS_ADDR, STATUS_FIELDS, STATUS_DONE | STATUS_IGNORED | 32'h100,
+               "START pair on a list of one NOP");
+    clear_status("START pair", STATUS_DONE | STATUS_IGNORED | 32'h100);
+    $display("START pairs: %0d lists started, %0d STARTs ignored", list_starts, ignored_starts);
+  endtask
+
   // A list of length zero ends at once and touches no bank.
   task automatic run_empty_list();
     logic ended;
@@ -907,6 +974,7 @@ module scu_engine_tb;
     apply_reset(8);
     check_registers();
     run_empty_list();
+    run_start_pairs();
     $display("registers: %s", errors == 0 ? "pass" : "FAIL");
 
     chained = 1'b0;

@@ -136,7 +136,13 @@ module level_writer (
         fill_line[array][15:0] <= '0;
       end
       else if (entry_valid[array]) begin
-        fill_line[array][16*fill_count[array][3:0] +: 16] <= entry_value[array];
+        // Decode the entry slot. Yosys writes a variable part-select into an
+        // array element as an out-of-range select, which Verilator misreads.
+        for (int entry = 0; entry < 16; entry++) begin
+          if (fill_count[array][3:0] == 4'(entry)) begin
+            fill_line[array][16*entry +: 16] <= entry_value[array];
+          end
+        end
       end
     end
 
