@@ -395,7 +395,9 @@ write_each          output arrays of lengths not a multiple of 16 between lines
 held_word           many fibers of one to three coordinates sharing words
 interleaved         two fibers whose coordinates interleave so that every other
                     step matches, rate judged with no slack
-fp_special          NaN, infinities, subnormals, overflow, flush, -0 and ties
+fp_special          NaN, infinities, subnormals, overflow, flush, -0 and ties,
+                    every special pair in every lane in both orders, and
+                    cancellation to every depth in each adder
 bad_opcode          an unknown ``op`` ends the list with ``ERROR``
 bad_target          a ``LOAD`` target of 6 ends the list with ``ERROR``
 bad_repeat          ``repeat`` = 3 ends the list with ``ERROR``
@@ -408,6 +410,10 @@ load_wrap           source lines wrapping in their bank, local lines wrapping,
                     the list and the results wrapping in their banks
 workload            loads, then one resident reduce ``RUN`` with 24 matches
                     in each of 32 inner fibers, every coordinate matching
+wide_coordinates    union with write each on full 16-bit coordinates, each bit
+                    seen as 0 and 1 in every entry slot of every scanner
+empty_sides         fibers with one side empty between fully matching ones,
+                    rate judged with no slack
 ==================  ============================================================
 
 Top cases
