@@ -7,13 +7,15 @@ LANES ?= 6
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+include flow/backend.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/pll.mk
 
 CHECKS = build/checks
 
-.PHONY: all model cases check-cases function-engine function-top mutants-engine mutants-top ci help
+.PHONY: all model cases check-cases function-engine function-top mutants-engine mutants-top ci help \
+    ci-function ci-engine ci-top layout-engine check-pll-top-placed
 
 all: place-engine place-top
 
@@ -50,4 +52,23 @@ mutants-engine:
 mutants-top:
 	signoff run signoff/scu.toml --only mutants --out $(CHECKS)/mutants-top
 
-ci: model check-cases function-engine function-top
+# Everything CI runs. A check fails CI unless signoff/pending lists its miss.
+ci: ci-function ci-engine ci-top
+
+ci-function: model check-cases selftest-checks selftest-scan selftest-pll function-engine function-top mutants-engine
+
+ci-engine: final-engine early-engine check-floorplan-engine check-slvt-engine check-slack-engine \
+    xcheck-engine scan-shift-engine eqcheck-engine layout-engine
+
+ci-top: grt-top early-top check-floorplan-top check-slvt-top check-slack-top xcheck-top scan-shift-top check-pll-top-placed
+
+# layout checks of the routed engine under the sign-off command
+layout-engine: final-engine
+	signoff run signoff/scu_engine.toml --only placement,macros,grid,routing,slack,constrained,exceptions -j 4 \
+	    --out $(CHECKS)/layout-engine
+
+# The PLL check judges neither wires nor the drop before the top is routed and
+# signed off (exit 3); any other miss fails.
+check-pll-top-placed: place-top
+	$(PYTHON) scripts/check_pll.py $(CHECKS_FLOW)/scu/placed.def --lef $(PLL_ENGINE_LEF) --signoff-run none; status=$$?; \
+	if [ $$status -eq 3 ]; then echo "check_pll: wires and supply drop not judged, the top is not routed"; exit 0; fi; exit $$status

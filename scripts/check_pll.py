@@ -808,6 +808,9 @@ def check_ir(report, run, targets, instance):
     limit = ir["supply_v"] * ir["limit_pct"] / 100
     for net in ir["nets"]:
         name = f"ir.{net}"
+        if run == "none":
+            report.not_judged(name, "no sign-off run at this stage of the layout")
+            continue
         if run is None:
             report.cannot_run(name, "no sign-off run folder given")
             continue
@@ -866,7 +869,8 @@ def kit_lefs(targets):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
-    parser.add_argument("--signoff-run", help="sign-off output folder that holds ir/NET.voltage.csv")
+    parser.add_argument("--signoff-run", help="sign-off output folder that holds ir/NET.voltage.csv, "
+                        "or none before the layout has one")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block in the layout")
     parser.add_argument("--pll-lef", default=str(ROOT / "views/pll/analog_pll.lef"))
     parser.add_argument("--targets", default=str(ROOT / "scripts/pll_targets.toml"))

@@ -1,0 +1,59 @@
+# Engine routing, finish and sign-off
+# Included from the root Makefile after flow/flow.mk, whose variables and
+# stage targets it uses. Detailed routing starts from the global route of
+# grt-engine, and every stage keeps its database under build/flow/scu_engine.
+
+BACKEND = $(SCU_ROOT)/build/backend
+ENGINE_FINAL_DEF = $(ENGINE)/final.def
+ENGINE_FINAL_GDS = $(ENGINE)/final.gds
+ENGINE_SIGNOFF_OUT ?= $(BACKEND)/signoff
+ENGINE_PICTURE = $(SCU_ROOT)/doc/images/scu_engine.png
+ENGINE_SRAM_VIEWS = fakeram_256x64 fakeram_256x128 fakeram7_64x256
+ENGINE_LOGS = $(ENGINE)/logs/asap7/scu_engine/base
+ENGINE_REPORTS = $(ENGINE)/reports/asap7/scu_engine/base
+
+# detailed route and fill cells
+# The route starts only from a global route that does not overflow and whose
+# setup slack is within 5% of the period.
+ENGINE_PERIOD_PS = 851
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb flow/scu_engine/config.mk flow/scripts/route_gate.py
+	$(PYTHON) flow/scripts/route_gate.py $(ENGINE_LOGS)/5_1_grt.log $(ENGINE_PERIOD_PS)
+	$(call orfs,scu_engine) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -h "Total wire length\|violations" $(ENGINE_LOGS)/5_2_route.log | tail -3
+
+# final report with extraction, then the GDS streamed from the final DEF
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb flow/scripts/final_corners.tcl
+	$(call orfs,scu_engine) do-finish
+	$(call orfs,scu_engine) do-gds
+	@cat $(ENGINE_REPORTS)/6_final_corners.txt
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
+
+# sign-off takes a DEF written from the database
+$(ENGINE_FINAL_DEF): $(ENGINE_RESULTS)/6_final.odb
+	DB=$< DEF=$@ $(LAYOUT_EXE) -exit flow/scripts/write_def.tcl > $(ENGINE)/final_def.log 2>&1
+
+$(ENGINE_FINAL_GDS): $(ENGINE_RESULTS)/6_final.gds
+	cp $< $@
+
+# layout picture of the routed engine, drawn by OpenROAD from the DEF
+$(ENGINE_PICTURE): $(ENGINE_FINAL_DEF) flow/scripts/final_picture.tcl
+	@mkdir -p $(dir $@) $(BACKEND)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=580 \
+	PICTURE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach sram,$(ENGINE_SRAM_VIEWS),$(ASAP7)/lef/$(sram).lef)" \
+	openroad -no_splash -exit flow/scripts/final_picture.tcl > $(BACKEND)/picture.log 2>&1
+	@ls -l $@
+
+.PHONY: route-engine finish-engine final-engine picture-engine signoff-engine signoff-engine-timing
+route-engine: $(ENGINE_RESULTS)/5_route.odb
+finish-engine: $(ENGINE_RESULTS)/6_final.odb
+final-engine: $(ENGINE_FINAL_DEF) $(ENGINE_FINAL_GDS)
+picture-engine: $(ENGINE_PICTURE)
+
+# whole sign-off of the engine, and the slack and electrical checks alone
+signoff-engine: final-engine
+	signoff run signoff/scu_engine.toml -j 4 --out $(ENGINE_SIGNOFF_OUT)
+
+signoff-engine-timing: final-engine
+	signoff run signoff/scu_engine.toml -j 4 --only slack,electrical --out $(ENGINE_SIGNOFF_OUT)
