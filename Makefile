@@ -11,6 +11,7 @@ include flow/backend.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/pll.mk
+include scripts/flat.mk
 
 CHECKS = build/checks
 
