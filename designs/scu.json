@@ -90,7 +90,8 @@
       "+test=registers +seed=6",
       "+test=resets +seed=7",
       "+test=pll +seed=8",
-      "+test=engine_cases +seed=9"
+      "+test=engine_cases +shift=0 +seed=9",
+      "+test=engine_cases +shift=1 +seed=10"
     ],
     "timescale": "1ns/1ps"
   },

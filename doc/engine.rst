@@ -414,6 +414,10 @@ wide_coordinates    union with write each on full 16-bit coordinates, each bit
                     seen as 0 and 1 in every entry slot of every scanner
 empty_sides         fibers with one side empty between fully matching ones,
                     rate judged with no slack
+empty_roots         ``RUN`` commands with an empty A or B root fiber, each
+                    followed by one with full roots
+fp_pair_sums        infinities and NaN reaching each partial sum and the
+                    combining adders in every lane
 ==================  ============================================================
 
 Top cases

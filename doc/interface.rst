@@ -137,7 +137,8 @@ Bits        Field         Meaning
 ==========  ============  ===========================================================
 [6:4]       ``target``    0 to 3 chunk SRAM of scanner 0 to 3, 4 value SRAM A,
                           5 value SRAM B; 6 and 7 are errors
-[16:8]      ``count``     lines, 1 to 256 (0 copies nothing)
+[16:8]      ``count``     lines, 1 to 256 (0 copies nothing and takes as
+                          long as a ``NOP``)
 [26:17]     ``source``    bank line of the first line; lines wrap within the bank
 [34:27]     ``dest``      first local line
 ==========  ============  ===========================================================
@@ -350,7 +351,8 @@ line, one 32-byte beat per line, in INCR bursts of at most 16 beats that never
 cross a 512-byte boundary, ID 0. Bank lines wrap within the bank. A response
 other than OKAY, or with an ID other than 0, sets ``ERROR`` and records the
 first such response (its RRESP or BRESP, which is OKAY for a wrong ID alone);
-a read beat with an error response or a wrong ID is not written to the bank. ``DONE`` is set once every burst has completed. ``START`` while ``BUSY``
+a read beat with an error response or a wrong ID is not written to the bank. ``DONE`` is set once every burst has completed and every line read from
+AXI has been accepted by its bank. ``START`` while ``BUSY``
 is ignored.
 
 Concurrent requests

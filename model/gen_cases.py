@@ -444,6 +444,26 @@ def accumulate_terms(fiber, lane):
     return terms
 
 
+def load_sets(case, sets):
+    # place several fiber sets in the same chunk SRAMs, each array on its own lines
+    layouts = []
+    for scanner in range(4):
+        arrays = []
+        base = 0
+        for number, fibers in enumerate(sets):
+            segments, coordinates = level_arrays(fibers[scanner])
+            coordinate_base = base + lines_for(len(segments)) * 16
+            arrays += [(base, segments), (coordinate_base, coordinates)]
+            layouts.append((number, scanner, base, coordinate_base))
+            base = coordinate_base + lines_for(len(coordinates)) * 16
+        case.commands.append(case.chunk_load(scanner, arrays, 0))
+    bases = {number: ([0] * 4, [0] * 4) for number in range(len(sets))}
+    for number, scanner, segment_base, coordinate_base in layouts:
+        bases[number][0][scanner] = segment_base
+        bases[number][1][scanner] = coordinate_base
+    return bases
+
+
 def case_fp_special(case):
     lanes = case.lanes
     product_blocks = 2 * len(PRODUCT_PAIRS)
@@ -471,21 +491,7 @@ def case_fp_special(case):
     deep_outer = list(range(2, 2 * len(deep_fibers) + 2, 2))
     deep = {0: [deep_outer], 1: deep_fibers, 2: [deep_outer], 3: deep_fibers}
     sets = [products, sums, reduces, cancels, deep]
-    layouts = []
-    for scanner in range(4):
-        arrays = []
-        base = 0
-        for number, fibers in enumerate(sets):
-            segments, coordinates = level_arrays(fibers[scanner])
-            coordinate_base = base + lines_for(len(segments)) * 16
-            arrays += [(base, segments), (coordinate_base, coordinates)]
-            layouts.append((number, scanner, base, coordinate_base))
-            base = coordinate_base + lines_for(len(coordinates)) * 16
-        case.commands.append(case.chunk_load(scanner, arrays, 0))
-    bases = {number: ([0] * 4, [0] * 4) for number in range(len(sets))}
-    for number, scanner, segment_base, coordinate_base in layouts:
-        bases[number][0][scanner] = segment_base
-        bases[number][1][scanner] = coordinate_base
+    bases = load_sets(case, sets)
 
     # check products, one pair per lane and position
     blocks_a, blocks_b = pair_blocks(PRODUCT_PAIRS, lanes)
@@ -710,6 +716,67 @@ def case_empty_sides(case):
     case.slack = 0
 
 
+def case_empty_roots(case):
+    rng = case.rng
+
+    # follow each RUN with an empty root fiber by one with full roots on the same scanners
+    outer = random_fiber(rng, 6, 12)
+    inner_a = [random_fiber(rng, rng.randint(1, 5), 12) for _ in outer]
+    inner_b = [random_fiber(rng, rng.randint(1, 5), 12) for _ in outer]
+    full = {0: [outer], 1: inner_a, 2: [outer], 3: inner_b}
+    no_b = {0: [outer], 1: inner_a, 2: [[]], 3: inner_b}
+    no_a = {0: [[]], 1: inner_a, 2: [outer], 3: inner_b}
+    bases = load_sets(case, [full, no_b, no_a])
+    positions_a = range(sum(len(fiber) for fiber in inner_a))
+    positions_b = range(sum(len(fiber) for fiber in inner_b))
+    case.commands.append(case.value_load(TARGET_VALUE_A, random_blocks(rng, positions_a), 1))
+    case.commands.append(case.value_load(TARGET_VALUE_B, random_blocks(rng, positions_b), 2))
+    stage_run(case, Operands(no_b, {}, {}), bases[1], 3, union=1)
+    stage_run(case, Operands(full, {}, {}), bases[0], 3)
+    stage_run(case, Operands(no_a, {}, {}), bases[2], 3, union=1)
+    stage_run(case, Operands(full, {}, {}), bases[0], 3, union=1)
+    case.list_addr = case.place_list(3)
+
+
+# four terms per result, one in each partial sum, so that infinities and NaNs
+# reach both inputs of the pair adders and of the final adder
+ONE = 0x3F80
+INF = 0x7F80
+NEG_INF = 0xFF80
+NAN = 0x7FC0
+TOP = 0x7F7F
+PAIR_SPECIALS = [
+    [ONE, ONE, ONE, NAN], [ONE, ONE, NAN, ONE], [ONE, ONE, ONE, INF], [ONE, ONE, NEG_INF, ONE],
+    [ONE, ONE, INF, NEG_INF], [ONE, ONE, NEG_INF, NEG_INF], [ONE, ONE, NAN, INF],
+    [ONE, ONE, INF, 0xFF81],
+    [ONE, NAN, ONE, ONE], [NAN, ONE, ONE, ONE], [ONE, NEG_INF, ONE, ONE], [INF, ONE, ONE, ONE],
+    [NEG_INF, INF, ONE, ONE], [INF, INF, ONE, ONE], [0xFFC1, NEG_INF, ONE, ONE],
+    [NEG_INF, NAN, ONE, ONE],
+    [INF, ONE, NEG_INF, ONE], [ONE, NEG_INF, ONE, NEG_INF], [ONE, ONE, TOP, TOP],
+    [TOP, TOP, ONE, ONE], [ONE, NAN, ONE, INF], [NEG_INF, ONE, NAN, ONE],
+]
+
+
+def case_fp_pair_sums(case):
+    rng = case.rng
+    fibers = len(PAIR_SPECIALS)
+    outer = list(range(2, 2 * fibers + 2, 2))
+    inner = [list(range(4))] * fibers
+
+    # give every lane every row, with B at 1.0 so that each term is the A value
+    values_a = {}
+    values_b = {}
+    for fiber in range(fibers):
+        for position in range(4):
+            slots = [PAIR_SPECIALS[(fiber + lane) % fibers][position] for lane in range(case.lanes)]
+            values_a[4 * fiber + position] = slots + [ordinary_bf16(rng) for _ in range(8 - case.lanes)]
+            values_b[4 * fiber + position] = [ONE] * 8
+    operands = Operands({0: [outer], 1: inner, 2: [outer], 3: inner}, values_a, values_b)
+    bases = stage_operands(case, operands, BANKS)
+    stage_run(case, operands, bases, 3)
+    case.list_addr = case.place_list(3)
+
+
 def resident_workload(rng, outer_count, fiber_length, universe):
     outer = random_fiber(rng, outer_count, 2 * outer_count)
     inner = [random_fiber(rng, fiber_length, universe) for _ in outer]
@@ -748,6 +815,8 @@ ENGINE_CASES = [
     ("workload", case_workload),
     ("wide_coordinates", case_wide_coordinates),
     ("empty_sides", case_empty_sides),
+    ("empty_roots", case_empty_roots),
+    ("fp_pair_sums", case_fp_pair_sums),
 ]
 
 

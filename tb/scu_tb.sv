@@ -315,6 +315,22 @@ module scu_tb;
       note($sformatf("axi_aclk period %0.4f ns %s", measured, what));
   endtask
 
+  // Wait for the core clock to reach a period, watching axi_aclk alone.
+  task automatic wait_core_period(real expected_ns, int timeout_ns, string what);
+    realtime deadline;
+    real measured;
+    deadline = $realtime + timeout_ns * 1ns;
+    do begin
+      repeat (8) @(posedge axi_aclk);
+      measured = u_axi_checker.period / 1ns;
+    end while ((measured < expected_ns - 0.003 || measured > expected_ns + 0.003) && $realtime < deadline);
+    if (measured < expected_ns - 0.003 || measured > expected_ns + 0.003)
+      fail($sformatf("axi_aclk period %0.4f ns %0d ns %s, expected %0.4f ns", measured, timeout_ns, what,
+                     expected_ns));
+    else
+      note($sformatf("axi_aclk period %0.4f ns %s", measured, what));
+  endtask
+
   // start-up
   task automatic start_up();
     ref_rst_n = 1'b0;
@@ -658,19 +674,28 @@ module scu_tb;
     compare_banks({"engine case ", name});
   endtask
 
-  // test: the engine cases, run through the top on each engine in turn
+  // test: the engine cases, run through the top on two engines each
   task automatic test_engine_cases();
     string names [$];
+    int shift;
+    int engine;
+
+    // Two runs with shifts 0 and 1 put every case on every engine, since
+    // each engine is its own copy of the logic.
+    shift = 0;
+    void'($value$plusargs("shift=%d", shift));
     read_index("tests/cases/engine/index.txt", names);
     if (names.size() == 0)
       fail("no engine cases listed");
     u_memory.ready_percent = 90;
     u_memory.valid_percent = 90;
     u_memory.delay_max = 4;
-    foreach (names[k]) begin
-      note($sformatf("engine case %s on engine %0d", names[k], k % 4));
-      run_engine_case(names[k], k % 4);
-    end
+    for (int pass = 0; pass < 2; pass++)
+      foreach (names[k]) begin
+        engine = (k + shift + 2 * pass) % 4;
+        note($sformatf("engine case %s on engine %0d", names[k], engine));
+        run_engine_case(names[k], engine);
+      end
   endtask
 
   // test: crossbar read latency for every engine and bank
@@ -939,6 +964,35 @@ module scu_tb;
       fail($sformatf("irq %b %s", irq, what));
   endtask
 
+  // lists of commands that copy nothing
+  localparam int LIST_OF_NOTHING = 64;
+  localparam int NOP_LIST = 600;
+  localparam int EMPTY_LOAD_LIST = 680;
+
+  // Time a list in core cycles, from its START to its interrupt.
+  task automatic timed_list(int engine, int list_line, output longint cycles);
+    logic [31:0] status;
+    longint start_cycle;
+    realtime deadline;
+    registers.write(IRQ_ENABLE, 32'(1 << engine));
+    registers.write(engine_register(engine, LIST_ADDR), list_line);
+    registers.write(engine_register(engine, LIST_LEN), LIST_OF_NOTHING);
+    registers.write(engine_register(engine, ENGINE_CTRL), 32'h1);
+    start_cycle = core_cycles;
+    deadline = $realtime + 10us;
+    while (irq !== 1'b1 && $realtime < deadline)
+      @(posedge fab_clk);
+    cycles = core_cycles - start_cycle;
+    if (irq !== 1'b1)
+      fail($sformatf("engine %0d: no interrupt for a list at line %0d", engine, list_line));
+    registers.read(engine_register(engine, ENGINE_STATUS), status);
+    if (status !== {16'h0, 8'(LIST_OF_NOTHING), 8'h02})
+      fail($sformatf("engine %0d STATUS %h after the list at line %0d", engine, status, list_line));
+    registers.write(engine_register(engine, ENGINE_STATUS), 32'h2);
+    registers.write(IRQ_ENABLE, 32'h0);
+    registers.write(IRQ_STATUS, 32'h3F);
+  endtask
+
   // test: every register of the map
   task automatic test_registers();
     logic [15:0] unmapped [$];
@@ -1102,6 +1156,11 @@ module scu_tb;
     bank_image[20] = load_command(6, 1, 0, 0);
     for (int k = 0; k < 4; k++)
       bank_image[30 + k] = load_command(k % 4, 256, 256, 0);
+    for (int k = 0; k < LIST_OF_NOTHING; k++) begin
+      bank_image[NOP_LIST + k] = nop_command();
+      bank_image[EMPTY_LOAD_LIST + k] = load_command(random_range(0, 5), 0, random_range(0, 1023),
+                                                     random_range(0, 255));
+    end
     for (int line = 0; line < 1024; line++)
       bank_expected[line] = bank_image[line];
     load_banks();
@@ -1171,6 +1230,21 @@ module scu_tb;
       fail($sformatf("engine 0 STATUS %h after an empty list, expected 00000002", status));
     registers.write(IRQ_STATUS, 32'hF);
     registers.write(IRQ_ENABLE, 32'h0);
+
+    // A LOAD of no lines ends as a NOP does. Long lists make one cycle per
+    // command stand out from the few cycles that the crossings add.
+    note("LOADs of no lines against NOPs");
+    for (int engine = 0; engine < 4; engine++) begin
+      longint nop_cycles;
+      longint load_cycles;
+      timed_list(engine, NOP_LIST, nop_cycles);
+      timed_list(engine, EMPTY_LOAD_LIST, load_cycles);
+      note($sformatf("engine %0d: %0d NOPs in %0d core cycles, as many empty LOADs in %0d", engine,
+                     LIST_OF_NOTHING, nop_cycles, load_cycles));
+      if (load_cycles > nop_cycles + LIST_OF_NOTHING / 4 || nop_cycles > load_cycles + LIST_OF_NOTHING / 4)
+        fail($sformatf("engine %0d: %0d LOADs of no lines took %0d core cycles, %0d NOPs took %0d", engine,
+                       LIST_OF_NOTHING, load_cycles, LIST_OF_NOTHING, nop_cycles));
+    end
 
     // nothing to clear in PLL_STATUS
     registers.write(PLL_STATUS, 32'h8);
@@ -1284,6 +1358,76 @@ module scu_tb;
       fail($sformatf("no AXI traffic for %s", what));
   endtask
 
+  // Reset the core as soon as the refill's interrupt rises, while the four
+  // engines keep the target bank busy. With the core on ref_clk the reset
+  // acts a few core cycles after DONE, and every copied line must stay.
+  task automatic core_reset_at_refill_done();
+    localparam int COMMANDS = 256 + 100;
+    localparam int TARGET = 256 + 120;
+    localparam int SOURCE = 1024 + 256;
+    logic [31:0] status;
+    realtime deadline;
+
+    // Move the core to ref_clk by holding the PLL in reset
+    registers.write(PLL_CTRL, 32'h1);
+    deadline = $realtime + 5us;
+    registers.read(PLL_STATUS, status);
+    while (status[2:0] !== 3'b000 && $realtime < deadline)
+      registers.read(PLL_STATUS, status);
+    check_core_period(ref_period_ns, "with the PLL held for the refill reset");
+
+    // Place one long LOAD from bank 1 for each engine
+    for (int engine = 0; engine < 4; engine++) begin
+      u_memory.lines[SOURCE + engine] = load_command(4, 256, 256, 0);
+      bank_expected[COMMANDS + engine] = u_memory.lines[SOURCE + engine];
+    end
+    refill(0, 64'(SOURCE) * 32, COMMANDS, 4);
+    for (int k = 0; k < 8; k++) begin
+      u_memory.lines[SOURCE + 8 + k] = random_line();
+      bank_expected[TARGET + k] = u_memory.lines[SOURCE + 8 + k];
+    end
+    registers.write(IRQ_STATUS, 32'h3F);
+    registers.write(IRQ_ENABLE, 32'h10);
+    u_memory.ready_percent = 100;
+    u_memory.valid_percent = 100;
+    u_memory.delay_max = 1;
+
+    // Copy eight lines into bank 1 behind the engines' reads
+    for (int engine = 0; engine < 4; engine++)
+      engine_start(engine, COMMANDS + engine, 1);
+    refill_start(0, 64'(SOURCE + 8) * 32, TARGET, 8);
+    deadline = $realtime + 20us;
+    do begin
+      @(posedge fab_clk);
+      #1ps;
+    end while (irq !== 1'b1 && $realtime < deadline);
+    if (irq !== 1'b1)
+      fail("no refill interrupt for the reset at DONE");
+    core_rst_n = 1'b0;
+    note("core reset at the refill interrupt");
+    #40ns;
+    @(posedge fab_clk);
+    #0.3ns;
+    core_rst_n = 1'b1;
+    wait_core_ready(2000, "the reset at the refill interrupt");
+
+    // Read the copied lines back
+    for (int k = 0; k < 8; k++)
+      u_memory.lines[SPARE_LINE + k] = ~bank_expected[TARGET + k];
+    refill(1, SPARE_ADDRESS, TARGET, 8);
+    for (int k = 0; k < 8; k++)
+      if (u_memory.lines[SPARE_LINE + k] !== bank_expected[TARGET + k])
+        fail($sformatf("bank line %0d lost its refill by a core reset after DONE", TARGET + k));
+
+    // Release the PLL again
+    registers.write(PLL_CTRL, 32'h0);
+    wait_core_period(4.0 * ref_period_ns / 47, 10000, "after the refill reset");
+    registers.check(PLL_STATUS, 32'h3);
+    u_memory.ready_percent = 50;
+    u_memory.valid_percent = 50;
+    u_memory.delay_max = 8;
+  endtask
+
   // test: resets of each domain alone
   task automatic test_resets();
     int tag;
@@ -1349,6 +1493,9 @@ module scu_tb;
     registers.check(IRQ_ENABLE, landed ? 32'h3 : 32'h0);
     registers.write(IRQ_ENABLE, 32'h0);
     check_core_reset_values("a core reset");
+
+    note("core reset right after a refill");
+    core_reset_at_refill_done();
 
     // everything works again
     start_jobs();
@@ -1452,10 +1599,10 @@ module scu_tb;
     registers.check(PLL_CTRL, 32'h1);
     registers.write(PLL_DIV, 32'd40);
     check_core_period(ref_period_ns, "after a PLL_DIV write with the PLL held in reset");
-    u_axi_checker.longest_period = 0;
+    // Leave the PLL registers alone until the core is back on CLKOUT, since
+    // the switch back must not wait for software to poll PLL_STATUS.
     registers.write(PLL_CTRL, 32'h0);
-    wait_pll_settled("PLL_CTRL cleared", 0);
-    check_core_period(4.0 * ref_period_ns / 40, "after the PLL left reset");
+    wait_core_period(4.0 * ref_period_ns / 40, 10000, "after the PLL left reset");
     registers.check(PLL_STATUS, 32'h3);
     change_divider(47, "PLL_DIV 47");
     core_must_hold = 0;
