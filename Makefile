@@ -48,15 +48,15 @@ function-top:
 	signoff run signoff/scu.toml --only lock,design,bench --out $(CHECKS)/function-top
 
 mutants-engine:
-	signoff run signoff/scu_engine.toml --only mutants --out $(CHECKS)/mutants-engine
+	signoff run signoff/scu_engine.toml --only mutants -j 6 --out $(CHECKS)/mutants-engine
 
 mutants-top:
-	signoff run signoff/scu.toml --only mutants --out $(CHECKS)/mutants-top
+	signoff run signoff/scu.toml --only mutants -j 6 --out $(CHECKS)/mutants-top
 
 # Everything CI runs. A check fails CI unless signoff/pending lists its miss.
 ci: ci-function ci-engine ci-top
 
-ci-function: model check-cases selftest-checks selftest-scan selftest-pll function-engine function-top mutants-engine
+ci-function: model check-cases selftest-checks selftest-scan selftest-pll function-engine function-top mutants-engine mutants-top
 
 ci-engine: final-engine early-engine check-floorplan-engine check-slvt-engine check-slack-engine \
     xcheck-engine scan-shift-engine eqcheck-engine layout-engine
