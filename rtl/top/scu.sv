@@ -174,8 +174,30 @@ module scu (
     .rst_n_sync (fab_port_reset_n)
   );
 
-  // Hold the core in reset while the PLL control keeps it off CLKOUT
-  assign core_reset_source_n = test_mode ? core_rst_n : (core_rst_n & ref_reset_n & core_run);
+  // Hold the core in reset while the PLL control keeps it off CLKOUT. The
+  // test bypass is built from cells so that test_mode = 1 cuts the reference
+  // reset and core_run out of the shift-mode paths, which a merged gate with a
+  // consensus term would not.
+  logic core_reset_functional_n;
+  logic core_reset_select_n;
+
+  AND2x2_ASAP7_75t_R u_core_reset_functional (
+    .A (ref_reset_n),
+    .B (core_run),
+    .Y (core_reset_functional_n)
+  );
+
+  OR2x2_ASAP7_75t_R u_core_reset_bypass (
+    .A (test_mode),
+    .B (core_reset_functional_n),
+    .Y (core_reset_select_n)
+  );
+
+  AND2x2_ASAP7_75t_R u_core_reset_source (
+    .A (core_rst_n),
+    .B (core_reset_select_n),
+    .Y (core_reset_source_n)
+  );
 
   reset_sync u_core_reset_sync (
     .clk       (core_clk),
