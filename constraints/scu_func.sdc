@@ -35,6 +35,16 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # the two branches of the clock switch never drive the core together
 set_clock_groups -physically_exclusive -group {core_clk axi_aclk} -group {core_ref_clk}
 
+# engines on the PLL's branch alone
+# The engines' pins are timed under core_clk only. On the reference branch
+# they have twelve times as long, and a block pin behind the switch would
+# otherwise be a crossing between the two branches to the crossing checks.
+# The layout leaves both branches at the engines: with the reference stopped
+# there, the tree builder no longer counted the engines' own insertion.
+if {![info exists ::layout_constraints] || !$::layout_constraints} {
+    set_clock_sense -stop_propagation -clocks [get_clocks core_ref_clk] [get_pins u_engine_*/clk]
+}
+
 # test controls held off
 # Scan, the reset bypass and the test enables of the clock gates act only in
 # shift mode.
@@ -94,12 +104,26 @@ set_false_path -hold -from $reset_ports
 # clear.
 set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQN*]
 
-# engine scan inputs
+# scan inputs of the flops and the engines
 # The scan flop's function, (!D & !SE) | (!D & !SI) | (SE & !SI), is !D with
 # SE low, so with scan_en at 0 no flop reads SI and nothing inside an engine
 # captures scan_in. The kit's SI arcs and the engine's views ignore SE, so the
-# chains between the engines are cut here; shift mode times them.
-set_false_path -to [get_pins u_engine_*/scan_in*]
+# chains are cut here: within each clock at the flops, where the crossing
+# bounds stay between clocks, and at the engines' scan inputs, which lie
+# behind the clock switch but are block pins to the crossing checks. Shift
+# mode times them all. The layout keeps these paths, to pad the shift paths
+# for hold.
+if {![info exists ::layout_constraints] || !$::layout_constraints} {
+    set scan_inputs [get_pins -quiet */SI]
+    foreach clock {core_clk core_ref_clk fab_clk ref_clk} {
+        # no flop reads SI with scan_en low
+        if {[llength $scan_inputs]} {
+            set_false_path -from [get_clocks $clock] -through $scan_inputs -to [get_clocks $clock]
+        }
+    }
+    # no engine reads scan_in with scan_en low
+    set_disable_timing [get_pins u_engine_*/scan_in*]
+}
 
 # port budgets against the mean register arrival
 source /opt/signoff/sdc.tcl
@@ -136,9 +160,22 @@ set_output_delay {*}$fabric -min 0 $ring_out
 set_output_delay {*}$fabric -max 250 [get_ports irq]
 set_output_delay {*}$fabric -min 0 [get_ports irq]
 
-# scan ports, a quarter of the core period
+# test and scan ports, a quarter of the period of the chain's own tree
+# Chains 0 to 9 start on the core tree, 8 and 9 end on the reference tree, and
+# 10 and 11 run on the fabric tree.
 set core [at_mean_arrival core_clk]
-set_input_delay {*}$core -max 213 [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {test_mode scan_en scan_in[*]}]
-set_output_delay {*}$core -max 213 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+set reference [at_mean_arrival ref_clk]
+set core_in [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
+    scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
+set core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+    scan_out[6] scan_out[7]}]
+set_input_delay {*}$core -max 213 $core_in
+set_input_delay {*}$core -min 0 $core_in
+set_output_delay {*}$core -max 213 $core_out
+set_output_delay {*}$core -min 0 $core_out
+set_output_delay {*}$reference -max 2500 [get_ports {scan_out[8] scan_out[9]}]
+set_output_delay {*}$reference -min 0 [get_ports {scan_out[8] scan_out[9]}]
+set_input_delay {*}$fabric -max 250 [get_ports {scan_in[10] scan_in[11]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[10] scan_in[11]}]
+set_output_delay {*}$fabric -max 250 [get_ports {scan_out[10] scan_out[11]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[10] scan_out[11]}]

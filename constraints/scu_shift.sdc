@@ -57,13 +57,18 @@ set clocks(ref) [get_clocks ref_clk]
 set clocks(fab) [get_clocks fab_clk]
 set clocks(pll) [get_clocks core_clk]
 foreach {from to} {core ref core fab core pll ref fab ref pll fab pll} {
+    # bound the crossing to the shift period, one way
     set_max_delay -ignore_clock_latency 10000 -from $clocks($from) -to $clocks($to)
+    # bound the crossing to the shift period, the other way
     set_max_delay -ignore_clock_latency 10000 -from $clocks($to) -to $clocks($from)
+    # no hold check across the asynchronous trees, one way
     set_false_path -hold -from $clocks($from) -to $clocks($to)
+    # no hold check across the asynchronous trees, the other way
     set_false_path -hold -from $clocks($to) -to $clocks($from)
 }
 
 # PLL lock
+# LOCK changes with no relation to any clock and enters synchronizers only.
 set_max_delay -ignore_clock_latency 10000 -from [get_pins u_pll/LOCK]
 
 # reset assertion through the synchronizers

@@ -29,11 +29,30 @@ $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb flow/scripts/final_
 
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
 
+# port buffer ECO on the routed database, finished as a flow variant of its own
+ENGINE_ECO = $(ENGINE)/results/asap7/scu_engine/eco
+ENGINE_ECO_REPORTS = $(ENGINE)/reports/asap7/scu_engine/eco
+$(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.odb flow/scripts/route_eco.tcl
+	@mkdir -p $(ENGINE_ECO) $(ENGINE_ECO_REPORTS)
+	cp $(ENGINE_RESULTS)/6_final.sdc $(ENGINE_ECO)/6_1_fill.sdc
+	ECO_DB=$< ECO_SDC=$(ENGINE_RESULTS)/6_final.sdc ECO_OUT=$@ ECO_BUFFER=BUFx2_ASAP7_75t_R \
+	ECO_LIBS="$(call orfs_var,scu_engine,WC_LIB_FILES)" ECO_FILL_CELLS="$(call orfs_var,scu_engine,FILL_CELLS)" \
+	ECO_REPORTS=$(ENGINE_ECO_REPORTS) PLATFORM_DIR=$(ASAP7) \
+	$(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit flow/scripts/route_eco.tcl > $(ENGINE)/eco.log 2>&1 || (tail -20 $(ENGINE)/eco.log; exit 1)
+	@grep "^eco:" $(ENGINE)/eco.log
+
+$(ENGINE_ECO)/6_final.odb: $(ENGINE_ECO)/6_1_fill.odb
+	$(call orfs,scu_engine) FLOW_VARIANT=eco do-6_report
+	$(call orfs,scu_engine) FLOW_VARIANT=eco do-gds
+	@cat $(ENGINE_ECO_REPORTS)/6_final_corners.txt
+
+$(ENGINE_ECO)/6_final.gds: $(ENGINE_ECO)/6_final.odb
+
 # sign-off takes a DEF written from the database
-$(ENGINE_FINAL_DEF): $(ENGINE_RESULTS)/6_final.odb
+$(ENGINE_FINAL_DEF): $(ENGINE_ECO)/6_final.odb
 	DB=$< DEF=$@ $(LAYOUT_EXE) -exit flow/scripts/write_def.tcl > $(ENGINE)/final_def.log 2>&1
 
-$(ENGINE_FINAL_GDS): $(ENGINE_RESULTS)/6_final.gds
+$(ENGINE_FINAL_GDS): $(ENGINE_ECO)/6_final.gds
 	cp $< $@
 
 # layout picture of the routed engine, drawn by OpenROAD from the DEF
@@ -45,9 +64,10 @@ $(ENGINE_PICTURE): $(ENGINE_FINAL_DEF) flow/scripts/final_picture.tcl
 	openroad -no_splash -exit flow/scripts/final_picture.tcl > $(BACKEND)/picture.log 2>&1
 	@ls -l $@
 
-.PHONY: route-engine finish-engine final-engine picture-engine signoff-engine signoff-engine-timing
+.PHONY: route-engine finish-engine eco-engine final-engine picture-engine signoff-engine signoff-engine-timing
 route-engine: $(ENGINE_RESULTS)/5_route.odb
 finish-engine: $(ENGINE_RESULTS)/6_final.odb
+eco-engine: $(ENGINE_ECO)/6_final.odb
 final-engine: $(ENGINE_FINAL_DEF) $(ENGINE_FINAL_GDS)
 picture-engine: $(ENGINE_PICTURE)
 

@@ -61,7 +61,7 @@ ENGINE_FLOOR_FILES = flow/scu_engine/config.mk flow/scu_engine/floorplan.tcl flo
     flow/scu_engine/macros.tcl flow/scu_engine/pdn.tcl flow/scripts/pin_rows.tcl flow/scripts/scan_swap.tcl flow/scripts/floorplan_report.tcl flow/scripts/keep_registers.tcl \
     constraints/scu_engine_layout.sdc constraints/scu_engine_func.sdc
 ENGINE_PLACE_FILES = flow/scripts/scan_stitch.tcl
-ENGINE_CTS_FILES = flow/scripts/post_cts.tcl
+ENGINE_CTS_FILES = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 
 $(ENGINE)/stamps/synth.sum: FORCE
 	$(call write_stamp,$(ENGINE_RTL) tools/synth.tcl tools/tools.mk constraints/scu_engine_func.sdc,$(ENGINE_PARAMETERS))
@@ -150,13 +150,13 @@ TOP_RESULTS = $(TOP)/results/asap7/scu/base
 TOP_SYNTH_RTL = $(filter-out rtl/engine/%,$(TOP_RTL))
 TOP_MACRO_LIBS = $(ASAP7_LIB)/fakeram7_256x256.lib $(ENGINE_VIEWS)/scu_engine_ss.lib $(SCU_ROOT)/views/pll/analog_pll_ss.lib
 TOP_FLOOR_FILES = flow/scu/config.mk flow/scu/floorplan.tcl flow/scu/pins.tcl flow/scu/macros.tcl \
-    flow/scu/pdn.tcl flow/scu/tapcell.tcl flow/scripts/pin_rows.tcl flow/scripts/scan_swap.tcl flow/scripts/floorplan_report.tcl \
+    flow/scu/pdn.tcl flow/scu/tapcell.tcl flow/scu/fastroute.tcl flow/scripts/pin_rows.tcl flow/scripts/scan_swap.tcl flow/scripts/floorplan_report.tcl \
     flow/scripts/keep_registers.tcl constraints/scu_layout.sdc constraints/scu_func.sdc \
     views/pll/analog_pll.lef views/pll/analog_pll_ss.lib views/pll/analog_pll_tt.lib views/pll/analog_pll_ff.lib \
     $(ENGINE_VIEWS)/scu_engine.lef $(ENGINE_VIEWS)/scu_engine_ss.lib $(ENGINE_VIEWS)/scu_engine_tt.lib \
     $(ENGINE_VIEWS)/scu_engine_ff.lib
 TOP_PLACE_FILES = flow/scripts/scan_stitch.tcl
-TOP_CTS_FILES = flow/scripts/post_cts.tcl
+TOP_CTS_FILES = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 
 $(TOP)/stamps/synth.sum: $(ENGINE_VIEWS)/scu_engine_ss.lib FORCE
 	$(call write_stamp,$(TOP_SYNTH_RTL) tools/synth.tcl tools/tools.mk constraints/scu_func.sdc $(TOP_MACRO_LIBS),top)
@@ -193,7 +193,10 @@ $(TOP)/stamps/cts.sum: $(TOP_RESULTS)/3_place.odb FORCE
 $(TOP_RESULTS)/4_cts.odb: $(TOP)/stamps/cts.sum
 	$(call orfs,scu) do-cts
 
-$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb
+$(TOP)/stamps/grt.sum: $(TOP_RESULTS)/4_cts.odb FORCE
+	$(call write_stamp,$(TOP)/stamps/cts.sum flow/scu/fastroute.tcl flow/scu/config.mk,grt)
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP)/stamps/grt.sum
 	$(call orfs,scu) do-grt
 
 $(TOP)/placed.def: $(TOP_RESULTS)/3_place.odb
@@ -212,16 +215,23 @@ timing-top-place: $(TOP_RESULTS)/3_place.odb
 	$(call one_corner,scu,BC,$(TOP)/timing/3_place,$<,0,report,scu_func.sdc)
 
 # track use of the spine by vertical cut, on the global routes
+SPINE_HEIGHT = $(shell awk -F'= *' '/^export SPINE_HEIGHT/ { print $$2 }' flow/scu/config.mk)
 ENGINE_HEIGHT = $(shell awk '$$1 == "SIZE" { print $$4; exit }' $(ENGINE_VIEWS)/scu_engine.lef)
 .PHONY: spine-cuts-top
 spine-cuts-top: $(TOP_RESULTS)/5_1_grt.odb
 	@mkdir -p $(TOP)/reports
-	CUT_DB=$< SPINE_Y0=$$(echo "6 + $(ENGINE_HEIGHT)" | bc) SPINE_Y1=$$(echo "6 + $(ENGINE_HEIGHT) + 120" | bc) \
+	CUT_DB=$< SPINE_Y0=$$(echo "6 + $(ENGINE_HEIGHT)" | bc) SPINE_Y1=$$(echo "6 + $(ENGINE_HEIGHT) + $(SPINE_HEIGHT)" | bc) \
 	SPINE_LIMIT=70 CUT_STEP=10 TOP_SIGNAL_LAYER=M7 \
-	$(LAYOUT_EXE) -exit flow/scripts/spine_cuts.tcl 2>&1 | tee $(TOP)/reports/spine_cuts.txt | grep -v "^read "
+	$(LAYOUT_EXE) -exit flow/scripts/spine_cuts.tcl > $(TOP)/reports/spine_cuts.txt 2>&1; \
+	status=$$?; grep -v "^read " $(TOP)/reports/spine_cuts.txt; exit $$status
 
 # equivalence of the synthesized engine with its RTL
 .PHONY: eqcheck-engine
 eqcheck-engine: $(ENGINE)/synth/scu_engine.v
 	$(EQUIVALENCE_SCRIPT) $(ENGINE)/eqcheck scu_engine $< $(ENGINE)/synth/stages "$(ENGINE_RTL)" \
 	    "$(SYNTH_CELL_LIBS) $(ENGINE_SRAM_LIBS)" "clk" "" "" $(FLOW_THREADS)
+
+.PHONY: timing-top-grt
+timing-top-grt: $(TOP_RESULTS)/5_1_grt.odb
+	$(call one_corner,scu,WC,$(TOP)/timing/5_1_grt,$<,1,report,scu_func.sdc)
+	$(call one_corner,scu,BC,$(TOP)/timing/5_1_grt,$<,1,report,scu_func.sdc)

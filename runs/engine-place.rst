@@ -23,10 +23,14 @@ Run            LANES        Outline    Rows       Cells         Utilization
 engine-place-1 8            238 x 125  19,127 um2 12,051 um2    63.0%
 engine-place-2 6            227 x 118  16,259 um2 10,232 um2    62.9%
 engine-place-4 6            237 x 113  16,211 um2 10,228 um2    63.1%
+engine-place-5 6            260 x 103  16,183 um2 10,227 um2    63.2%
+engine-place-6 6            260 x 103  16,183 um2 10,260 um2    63.4%
 =============  ===========  =========  =========  ============  ===========
 
-The outline became lower and wider in engine-place-4 so that the top's spine
-could grow to 140 um and the die stay near 1.3 : 1 (502 x 378 um, 1.33 : 1).
+The outline became lower and wider twice, so that the top's spine could grow,
+first to 140 um and then to 190 um, while the die stays near 1.3 : 1
+(548 x 408 um, 1.34 : 1, with the 260 x 103 um engine). engine-place-6 is the
+same outline on later RTL (71,166 cells).
 
 Timing
 ------
@@ -49,6 +53,10 @@ engine-place-3   place     12.2 ps      0          28.0 ps   -3.2 ps
 engine-place-3   grt       11.6 ps      0          30.1 ps   10.1 ps
 engine-place-4   place     -42.5 ps     -110.4 ps  12.8 ps   -3.7 ps
 engine-place-4   grt       12.3 ps      0          26.4 ps   6.6 ps
+engine-place-5   place     -25.9 ps     -29.9 ps   -2.4 ps   -7.3 ps
+engine-place-5   grt       14.3 ps      0          23.5 ps   4.2 ps
+engine-place-6   place     -25.4 ps     -56.2 ps   -5.4 ps   -8.8 ps
+engine-place-6   grt       3.0 ps       0          20.3 ps   8.7 ps
 ===============  ========  ===========  =========  ========  =========
 
 In engine-place-2 the placed slack was 0.9 ps beyond 5% of the period. All
@@ -69,17 +77,20 @@ pins east (below) and placed at 12.2 ps. In engine-place-4 the placed slack
 was -42.5 ps, again only in one lane's union adder (``aligned_larger`` to
 ``added_overflow``, 691 ps of logic), and 12.3 ps after the tree.
 
-Clock insertion inside the engine is 389 ps from the ``clk`` pin to the
-latest register at the slow corner (engine-place-4), 9 ps above the 300 to
-380 ps that the plan expects. The lane clock gate's clock pin is 101 ps from
-the pin.
+Clock insertion inside the engine is 386 ps from the ``clk`` pin to the
+latest register at the slow corner (engine-place-6), 6 ps above the 300 to
+380 ps that the plan expects. The lane clock gate's clock pin is 97 ps from
+the pin. In engine-place-4 the seven SRAM clock pins were reached in 376 to
+381 ps and the registers in 376 to 387 ps (median 379 ps), so the SRAMs sit
+on the registers' tree in effect.
 
 Global route
 ------------
 
-Every run routed globally with no overflow on M2 to M6, so the pin channels
-between the mirrored SRAMs carry their wires (the flow stops on any overflow
-that remains). In engine-place-4 the tightest gcell was at 97% of what
+Every run routed globally on M2 to M6 with no gcell edge short of tracks, so
+the pin channels between the mirrored SRAMs carry their wires. In
+engine-place-6 one gcell edge exceeded the capacity left by the 25% routing
+reserve by one track, with free tracks on it. In engine-place-4 the tightest gcell was at 97% of what
 detailed routing can fill, at (166, 45) um, at the top end of the output
 SRAM's pin edge::
 

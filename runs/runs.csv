@@ -14,3 +14,13 @@ engine-grt-4,scu_engine,global route,12.3,0.0,6.6,0,,10899,77569,d6ae716+
 top-place-3,scu,global route (overflow),-230.3,-2067.9,-8.3,8979,,,,d6ae716+
 top-place-4,scu,global route (overflow),-230.3,-2067.9,-8.3,4263,,,,d6ae716+
 top-place-5,scu,global route (overflow),-127.9,-1127.1,-5.3,715,,6138,42894,d6ae716+
+top-place-6,scu,global route (overflow),-265.0,-42352.5,-5.1,1947,,,,d6ae716+
+top-place-7,scu,global route (overflow),-249.7,-39798.9,-6.9,418,,,,d6ae716+
+top-place-8,scu,global route,-152.6,-23317.5,10.1,215,,,,d6ae716+
+engine-place-5,scu_engine,placement,-25.9,-29.9,-7.3,,,10428,73341,d6ae716+
+engine-grt-5,scu_engine,global route,14.3,0.0,4.2,0,,10936,77906,d6ae716+
+top-place-9,scu,global route,-196.5,-31714.8,-20.5,0,,6509,44873,d6ae716+
+top-place-10,scu,global route,-200.7,-24205.5,-5.5,0,,6583,46046,d6ae716+
+engine-place-6,scu_engine,placement,-25.4,-56.2,-8.8,,,10466,74474,d6ae716+
+engine-grt-6,scu_engine,global route,3.0,0.0,8.7,0,,10898,78388,d6ae716+
+top-place-11,scu,global route (overflow),-429.3,-106060.8,-3.5,57,,,,a1a579c+

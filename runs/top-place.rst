@@ -26,6 +26,23 @@ top-4     no M6 straps over the banks, top straps  -230 ps    -2,068 ps   4,263
           at 10.8 um
 top-5     spine 140 um, engine 237 x 113, ring     -128 ps    -1,127 ps   715
           pins north of the keep-out
+top-6     PLL 12 um above the spine's edge, ring   -265 ps    -42,353 ps  1,947
+          pins at the banks' height only
+top-7     ring pins back to the full height, 15%   -250 ps    -39,799 ps  418 after
+          reserve on M4 and M6                                            repair
+top-8     no refill region, no rows outside the    -176 ps    -6,518 ps   248 (free
+          spine but for the south channel                                 tracks)
+top-9     spine 190 um, engine 260 x 103, refill   -427 ps    -132,304   0 (188 edges
+          region back, no repair at global route                          over the
+                                                                          reserve)
+top-10    scan inputs cut in functional mode       -403 ps    -113,537   0 (195 edges
+          within each clock                                               over the
+                                                                          reserve)
+top-11    PLL back at 8 um above the spine, ring   -429 ps    -106,061   57 (37 short
+          pins 28 um about the middle, engines                            of tracks)
+          on core_clk alone
+top-12    REFCLK joined to the port's net after    see below  see below  see below
+          the clock tree
 ========  =======================================  =========  ==========  ===========
 
 Placement slack is read at SS with ideal clocks and the functional
@@ -76,6 +93,52 @@ come down into the spine::
 
     [INFO GRT-9011] Tightest area (254.2, 257.6) (256.5, 259.9) um: 121% of what
     detailed routing can fill; 0.1% of the die is above 100%.
+
+top-6 to top-9. The reference tree could not reach REFCLK: the keep-out
+touched the engine below, so the pin's corridor led only into the engine,
+which M7 alone crosses, and the global route took REFCLK's net through the
+PLL. The PLL now stands 12 um above the spine's edge (y 131 to 167 um), which
+leaves a 4 um lane under the keep-out. Rows outside the spine and the south
+channel are cut, because the AXI port buffers had drawn their wires down the
+north channel. The refill region overloaded the 28 um band above the banks and was
+dropped in top-8; with the 190 um spine the band is 53 um tall and the region
+is back in top-9. At global route the repair then buffered about 30,000 nets
+into and over the engines and banks, and the routes that followed overflowed,
+so the top's global route runs without repair for now. At 140 um the cuts
+through the crossbar used up to 90% of their tracks (``make spine-cuts-top``),
+so the spine grew to 190 um and the engine became 260 x 103 um (63.2%), which
+keeps the die at 548 x 408 um (1.34 : 1).
+
+In top-9 the global route completed. 188 gcell edges exceed the capacity
+that the 25% (15% on M4 and M6) routing reserve leaves, by 190 tracks, and
+every one of them has free tracks; no edge is short of tracks::
+
+    [INFO GRT-9010] 188 gcell edges exceed the adjusted capacity by 190 tracks; all have free tracks.
+
+Spine track use by vertical cut, top-9, global route (every 10 um; cuts
+under 30% left out):
+
+=======  ======  ======  =====
+Cut x    Tracks  Routes  Use
+=======  ======  ======  =====
+210 um    4,125   1,252  30.4%
+230 um    4,125   1,403  34.0%
+250 um    6,940   3,490  50.3%
+260 um    6,940   4,283  61.7%
+270 um    6,940   4,473  64.5%
+280 um    6,940   3,970  57.2%
+290 um    6,940   4,103  59.1%
+300 um    6,940   3,224  46.5%
+320 um    4,125   1,295  31.4%
+=======  ======  ======  =====
+
+No cut uses more than 70% of its tracks. Cuts through a bank have fewer
+tracks, since only M6 runs west to east over it.
+
+At global route (clock tree built, no repair after it) top-9 reads -196.5 ps
+of setup slack (TNS -31,715 ps) at SS and -20.5 ps of hold at FF. The core
+clock tree reaches its sinks in 228 to 565 ps at the slow corner, the
+engines' clock pins first, to which the engine adds about 380 ps.
 
 Remaining placement misses
 --------------------------

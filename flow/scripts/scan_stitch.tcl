@@ -122,6 +122,37 @@ foreach tree [dict keys $trees] {
     }
 }
 
+# Start each chain at its flop nearest the chain's scan input, so that the
+# input's wire stays short: the chain's first part is rotated to begin there,
+# which leaves one longer step inside the chain, timed only in shift mode.
+proc distance_to_port {block inst port} {
+    set bterm [$block findBTerm $port]
+    lassign [$inst getLocation] x y
+    set best 1e30
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        set best [expr {min($best, abs([$box xMin] - $x) + abs([$box yMin] - $y))}]
+    }
+    return $best
+}
+dict for {chain list} $chains {
+    set first_tree [lindex $list 0]
+    if {![dict exists $parts $chain $first_tree]} continue
+    set flops [dict get $parts $chain $first_tree]
+    if {[llength $flops] < 2} continue
+    set port "scan_in\[$chain\]"
+    set nearest 0
+    set best 1e30
+    for {set index 0} {$index < [llength $flops]} {incr index} {
+        set distance [distance_to_port $block [lindex $flops $index] $port]
+        if {$distance < $best} {
+            set best $distance
+            set nearest $index
+        }
+    }
+    dict set parts $chain $first_tree [concat [lrange $flops $nearest end] [lrange $flops 0 [expr {$nearest - 1}]]]
+}
+
 # stitch each chain, tree after tree
 set latches 0
 dict for {chain list} $chains {

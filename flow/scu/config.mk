@@ -27,16 +27,17 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256
 export GDS_ALLOW_EMPTY = fakeram.*|scu_engine|analog_pll
 
 # floorplan
-# The engines stand 2x2 around a 140 um spine, with 12 um between the engine
+# The engines stand 2x2 around a 190 um spine, with 12 um between the engine
 # columns, 8 um at the west and east edges and 6 um at the south and north
-# edges. The die follows from the engine's outline. A 120 um spine overflowed
-# in global route over the inner banks, where the ring and the outer banks'
-# wires share M6 (runs/top-place.rst).
+# edges. The die follows from the engine's outline. The spine's height is set
+# so that no vertical cut through it uses more than 70% of its horizontal
+# tracks in global route; at 140 um the cuts through the crossbar used up to
+# 90% (runs/top-place.rst).
 export ENGINE_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ENGINE_VIEWS)/scu_engine.lef)
 export EDGE_X = 8
 export EDGE_Y = 6
 export ENGINE_CHANNEL = 12
-export SPINE_HEIGHT = 140
+export SPINE_HEIGHT = 190
 export DIE_AREA := $(shell echo $(ENGINE_SIZE) | awk '{ print 0, 0, 2 * $$1 + 2 * $(EDGE_X) + $(ENGINE_CHANNEL), 2 * $$2 + 2 * $(EDGE_Y) + $(SPINE_HEIGHT) }')
 export CORE_AREA := $(shell echo $(DIE_AREA) | awk '{ print 1.08, 1.08, $$3 - 1.08, $$4 - 1.08 }')
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/keep_registers.tcl
@@ -49,9 +50,11 @@ export MACRO_PLACE_HALO = 2 2
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2
 export PLL_ORIGIN_X = 60
-# The PLL stands 12 um above the spine's south edge, so that a 4 um lane
-# stays open between its keep-out and the engine below. REFCLK's wire comes up
-# over the engine on M7 and reaches the rest of the reference tree through it.
+# The PLL stands 12 um above the spine's south edge, not 8, so that a 4 um lane
+# stays open between its keep-out and the engine below: REFCLK's corridor
+# opens downwards only, and through the lane the reference reaches its other
+# sinks. With the keep-out on the engine's edge the router took REFCLK's net
+# through the PLL (runs/top-place.rst).
 export PLL_SPINE_OFFSET = 12
 export PLL_KEEPOUT = 8
 
@@ -69,6 +72,8 @@ export SCAN_GROUPS = 8:core,ref_clk 9:core,ref_clk 10:fab_clk 11:fab_clk
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -79,3 +84,8 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(FLOW_DIR)/scu/fastroute.tcl
+# No repair at global route yet: with the routes' parasitics the repair
+# buffered some 30,000 nets into and over the engines and banks, and the
+# routes that followed overflowed (runs/top-place.rst).
+export SKIP_INCREMENTAL_REPAIR = 1

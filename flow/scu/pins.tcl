@@ -12,8 +12,8 @@ set die_width [expr {[[$block getDieArea] dx] / $scale}]
 set center_x [expr {$die_width / 2.0}]
 set engine_height [lindex $::env(ENGINE_SIZE) 1]
 set spine_y [expr {$::env(EDGE_Y) + $engine_height}]
-set ring_low [expr {$spine_y + $::env(PLL_SPINE_OFFSET) + 36.0 + $::env(PLL_KEEPOUT) + 4.0}]
-set ring_high [expr {$spine_y + ($::env(SPINE_HEIGHT) + 84.0) / 2.0}]
+set ring_low [expr {$spine_y + $::env(SPINE_HEIGHT) / 2.0 - 28.0}]
+set ring_high [expr {$spine_y + $::env(SPINE_HEIGHT) / 2.0 + 28.0}]
 
 # split a list into its even and odd members
 proc alternate {items} {
@@ -30,9 +30,8 @@ proc alternate {items} {
 set axi [ports_matching axi_*]
 place_pin_row $axi north M7 [expr {$center_x - 80.0}] [expr {$center_x + 80.0}]
 
-# ring bus, from 4 um above the PLL keep-out to the banks' top, on M4 and M6,
-# so that it passes north of the keep-out and over the banks, clear of the
-# refill engine in the band above them
+# ring bus, 28 um either side of the spine's middle, on M4 and M6, north of
+# the PLL keep-out
 foreach {side pattern_data pattern_ctrl} {west ring_in_data* ring_in_ctrl* east ring_out_data* ring_out_ctrl*} {
     lassign [alternate [concat [ports_matching $pattern_ctrl] [ports_matching $pattern_data]]] even odd
     place_pin_row $even $side M4 $ring_low $ring_high

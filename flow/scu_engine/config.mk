@@ -26,9 +26,10 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 # floorplan
 # The outline holds the seven SRAMs, their pin channels and the cells of the
-# first synthesis at 63% of the rows (runs/engine_floorplan.rst).
-export DIE_AREA = 0 0 237 113
-export CORE_AREA = 1.08 1.08 235.92 111.92
+# synthesis at 63% of the rows (runs/engine-place.rst). It is low and wide
+# so that the top keeps a 190 um spine within 1.3 : 1.
+export DIE_AREA = 0 0 260 103
+export CORE_AREA = 1.08 1.08 258.92 101.92
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/keep_registers.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scu_engine/floorplan.tcl
 export SCAN_EXCLUDE =
@@ -53,6 +54,8 @@ export SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # clock tree and repair
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
@@ -63,3 +66,19 @@ export TNS_END_PERCENT = 100
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6
+
+# ---------------------------------------------------------------------------
+# Detailed route, fill and final report (flow/backend.mk)
+
+# detailed route
+# The kit has no antenna rules, so the router's antenna loop stays off.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# metal fill
+# The platform gives ASAP7 no fill rules, so no metal fill is drawn. Fill
+# cells come from the platform's list of fillers and decaps.
+export USE_FILL = 0
+
+# final report, with the extracted parasitics read into each corner
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_corners.tcl

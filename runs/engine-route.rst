@@ -1,0 +1,131 @@
+Engine detailed route and sign-off
+==================================
+
+The engine is taken from its global route through detailed routing, fill
+cells, the final report with extraction, the GDS and a port buffer ECO by the
+targets of ``flow/backend.mk``. Every step runs on 8 threads, and two runs of
+the same inputs gave the same routed database (``5_2_route`` odb checksum
+``2c091a3bc780``). You rebuild the signed-off layout with ``make final-engine``
+and sign it off with ``make signoff-engine``.
+
+=====================  ==========================================================
+Target                 Result under ``build/flow/scu_engine``
+=====================  ==========================================================
+``route-engine``       route gate, detailed route, fill cells (``base/5_route.odb``)
+``finish-engine``      final report, extraction, GDS (``base/6_final.*``)
+``eco-engine``         port buffer ECO as the flow variant ``eco`` (``eco/6_final.*``)
+``final-engine``       ``final.def`` and ``final.gds``, which sign-off reads
+``picture-engine``     ``doc/images/scu_engine.png``, drawn from ``final.def``
+``signoff-engine``     the whole sign-off of the engine
+=====================  ==========================================================
+
+Detailed routing starts only when the global route passes the route gate
+(``flow/scripts/route_gate.py``): no gcell edge over its capacity unless the
+router reports free tracks on it, and setup slack within 5% of the period.
+
+Runs
+----
+
+engine-route-1 routed the outline of 260 x 103 um on the netlist before the
+co-iteration change of commit 1b3cb42. That commit landed while its sign-off
+was running, so the later checks of that run read newer RTL, and the run only
+served to find the faults of the configuration below. engine-route-2 is the
+same flow on the present RTL, from the clock-tree database of the flow's run
+at that time (the floorplan step was failing on an edit of the SRAM placement
+then). engine-eco-1 is engine-route-2 with the port buffer ECO.
+
+============  ===============  =========  =========  ========  =====  ==========  ========  ========
+Run           Sign-off run     Setup SS   Hold FF    Router    DRC    Wire        Power TT  IR VDD
+                               (ps)       (ps)       markers          (um)        (mW)
+============  ===============  =========  =========  ========  =====  ==========  ========  ========
+route-1       signoff1, 2      +26.6      +4.3       0         0      390,042     65.34     0.74%
+route-2       signoff3         +13.7      +2.2       0         0      394,010     65.69     0.57%
+eco-1         signoff4, 5      +13.7      +1.3       0         0      see below   see below see below
+============  ===============  =========  =========  ========  =====  ==========  ========  ========
+
+Setup and hold are sign-off's, with extracted parasitics, 5% OCV and 10% on
+the SRAMs, which have a typical view only, so paths through them are
+estimates. TNS is zero in every run. The flow's own final report (layout
+constraints, scan enable free) gave +11.2 ps of setup at SS and +6.8 ps of
+hold at FF for engine-route-2. Utilization is 69.8% of the core (cells, taps
+and macros), with 78,388 placed cells. Power is that of the workload run
+between ``workload_start_ns`` and ``workload_end_ns`` at the typical corner,
+40.3 mW of it in the SRAMs, and the drop is the static drop from the M6
+supply pins, against the engine's 1.0% share of the rail limit.
+
+The global route of engine-route-2 ended with one M6 gcell edge one track over
+the adjusted capacity, which keeps a reserve on every layer::
+
+    M6              419836        124056           29.55%             1 /  0 /  1
+    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
+
+The router finished that design with no violations after five iterations.
+
+Causes and fixes
+----------------
+
+The first whole sign-off (signoff1) failed five checks. Three were faults of
+the engine's sign-off configuration and are fixed there:
+
+* ``power`` and ``ir`` could not run, because ``[power] workload`` named
+  ``test=workload`` and not the run's full name ``test=workload,cases=workload``.
+* ``sdc`` failed ``driver/func`` on ``clk``, because the new
+  ``[[timing.port]]`` entries gave drivers to every port but the clock.
+
+signoff3, on engine-route-2, failed ``electrical`` on two scan outputs::
+
+    FAIL  electrical   12 of 13 items passed, 492 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[6], scan_out[7]
+
+The scan stitching of the placement step now starts each chain at the end
+nearer its scan input, so two chains end on a flop whose output also feeds
+logic, and that net reaches the port with no buffer. The ECO
+(``flow/scripts/route_eco.tcl``) puts a buffer beside the pin of every output
+port whose net has other loads or a driver that is not a buffer, which was
+five scan outputs, legalizes only the new cells, reroutes the touched nets and
+fills the rows again. The lasting fix is a buffer on each scan output in the
+stitching step, ahead of the clock tree and repair.
+
+Two items stay open in ``signoff/pending``:
+
+* ``structure:unread_input``: 25 inputs are never read, ``csr_addr[1:0]`` and
+  ``csr_wdata[31:10]`` among them. The register port decodes word addresses
+  and its widest field has 10 bits. These need an ``[[allow]]`` entry with
+  that reason in the engine's sign-off configuration, or a change of the RTL.
+* ``record``: ``runs/signoff.csv`` has no row for the engine. A whole run with
+  ``--record`` writes it once the engine layout is frozen.
+
+Sign-off excerpts
+-----------------
+
+signoff3 (engine-route-2), the failing items and the verdict::
+
+    OPEN  structure    5 of 6 items passed, 52 s
+            fail unread_input: 25 unread inputs not listed under [[allow]] what = "unread_input": csr_addr[0], csr_addr[1], csr_wdata[10], csr_wdata[11], csr_wdata[12] and 20 more
+    FAIL  electrical   12 of 13 items passed, 492 s
+            fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[6], scan_out[7]
+    PASS  slack        36 of 36 items passed, 494 s
+    PASS  power        3 of 3 items passed, 1423 s
+    PASS  ir           2 of 2 items passed, 1618 s
+    PASS  drc          3 of 3 items passed, 1800 s
+            note: the deck ran on 58 of the die's 286 windows; --seed draws others
+            note: 23870 markers lie in 13 rules that stock blocks break too, and are not judged
+    OPEN  record       0 of 1 items passed, 0 s
+    figures: ... wire_length_um=3.9401e+05 power_mw=65.69 period_ns=0.851 setup_slack_ns=0.013651 hold_slack_ns=0.002197
+    SIGNOFF FAIL scu_engine (not signed off): 26 passed; failed: electrical; open: structure, record
+
+signoff4 (engine-eco-1, slack and electrical only)::
+
+    PASS  electrical   13 of 13 items passed, 368 s
+    PASS  slack        36 of 36 items passed, 369 s
+    figures: period_ns=0.851 setup_slack_ns=0.013685 hold_slack_ns=0.001251
+
+Not checked
+-----------
+
+DRC ran on 58 of the 286 windows of 10 um, as sign-off draws them. The SRAMs
+are black boxes in DRC and LVS, and their power is the stated figure plus
+what their Liberty gives. Hold at the fast corner is 1.3 ps on
+``scan_in[5]`` into a scan input and 2 to 4 ps on ``xbar_req_ready``, which
+leaves none of the 4 to 6 ps that flat timing across both levels can take
+from a block; the views for the top still come from the placed engine.
