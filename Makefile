@@ -56,10 +56,10 @@ mutants-top:
 # Everything CI runs. A check fails CI unless signoff/pending lists its miss.
 ci: ci-function ci-engine ci-top
 
-ci-function: model check-cases selftest-checks selftest-scan selftest-pll function-engine function-top mutants-engine mutants-top
+ci-function: model check-cases selftest-checks selftest-pll function-engine function-top mutants-engine mutants-top
 
 ci-engine: final-engine early-engine check-floorplan-engine check-slvt-engine check-slack-engine \
-    xcheck-engine scan-shift-engine eqcheck-engine layout-engine
+    xcheck-engine scan-shift-engine selftest-scan eqcheck-engine layout-engine
 
 ci-top: grt-top early-top check-floorplan-top check-slvt-top check-slack-top xcheck-top scan-shift-top check-pll-top-placed
 

@@ -34,7 +34,7 @@ STATUS_TABLE
 
 The test command, which CI runs, is
 
-    make ci
+    make -k ci
 
 It runs the reference model's self-test, regenerates the test cases and
 compares them with `tests/cases`, the self-tests of the project's own checks,
