@@ -686,12 +686,46 @@ Resizing
 The outline is sized once from the engine's cell area at the first synthesis.
 The top's layout settings derive the die from the engine's abstract by the
 sums above, so a resized engine moves all objects but the PLL, which stays at
-x 60 to 96 and 8 um above the spine's south edge. The crossbar and banks stay
-centred on the die's vertical centre line. The engine's layout settings hold
-an outline of 238 x 125, which gives a die of 2 x 238 + 28 = 504 by
-2 x 125 + 132 = 382 (1.32:1). The figures on this page stay those of the first
-floorplan until the top has been floorplanned on the new outline. The spine
-height and the PLL keep-out do not depend on the engine's size.
+x 60 to 96. The crossbar and banks stay centred on the die's vertical centre
+line.
+
+As laid out
+~~~~~~~~~~~
+
+The layout runs changed three figures of the first floorplan. The table gives
+the figures of the current layout (top run top-place-10 and the engine's
+abstract of engine-route-2, see runs/).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Figure
+     - First floorplan
+     - As laid out, and why
+   * - Engine outline
+     - 214 x 110 um
+     - 260 x 103 um. The engine was resized at 63% utilization around its
+       SRAM pairs, and made lower so that the die stays near 1.3:1 with the
+       taller spine.
+   * - Spine height
+     - 120 um
+     - 190 um. Global route of the top showed vertical cuts through the
+       crossbar using up to 90% of their horizontal tracks at 140 um; 190 um
+       keeps every cut within 70%.
+   * - PLL height
+     - 8 um above the spine's south edge (y 124 to 160)
+     - 12 um above it (y 121 to 157 with the spine at y 109), with the
+       keep-out at y 113 to 165. The 4 um lane between the keep-out and the
+       engine below carries the reference clock to its other sinks, because
+       REFCLK's corridor opens downwards only.
+   * - Die
+     - 456 x 352 um (1.30:1)
+     - 2 x 260 + 28 = 548 by 2 x 103 + 12 + 190 = 408 um (1.34:1)
+
+The spine track count below was derived for the first floorplan's 120 um and
+has not been redone for 190 um; the global route of the top is the measured
+figure.
 
 Spine tracks
 ------------

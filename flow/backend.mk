@@ -14,10 +14,12 @@ ENGINE_REPORTS = $(ENGINE)/reports/asap7/scu_engine/base
 
 # detailed route and fill cells
 # The route starts only from a global route that does not overflow and whose
-# setup slack is within 5% of the period.
+# setup slack is within 5% of the period. The platform's global route keeps
+# 25% of each layer's tracks in reserve.
 ENGINE_PERIOD_PS = 851
+ENGINE_LAYER_RESERVE = 0.25
 $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb flow/scu_engine/config.mk flow/scripts/route_gate.py
-	$(PYTHON) flow/scripts/route_gate.py $(ENGINE_LOGS)/5_1_grt.log $(ENGINE_PERIOD_PS)
+	$(PYTHON) flow/scripts/route_gate.py $(ENGINE_LOGS)/5_1_grt.log $(ENGINE_PERIOD_PS) $(ENGINE_LAYER_RESERVE)
 	$(call orfs,scu_engine) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	@grep -h "Total wire length\|violations" $(ENGINE_LOGS)/5_2_route.log | tail -3
 

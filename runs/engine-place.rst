@@ -17,15 +17,15 @@ The outline is set so that the synthesized cells, with the scan flops, fill
 63% of the rows that the SRAMs and their halos leave (the floorplan step
 prints it). It was sized twice, once for each lane count that the RTL had:
 
-=============  ===========  =========  =========  ============  ===========
-Run            LANES        Outline    Rows       Cells         Utilization
-=============  ===========  =========  =========  ============  ===========
-engine-place-1 8            238 x 125  19,127 um2 12,051 um2    63.0%
-engine-place-2 6            227 x 118  16,259 um2 10,232 um2    62.9%
-engine-place-4 6            237 x 113  16,211 um2 10,228 um2    63.1%
-engine-place-5 6            260 x 103  16,183 um2 10,227 um2    63.2%
-engine-place-6 6            260 x 103  16,183 um2 10,260 um2    63.4%
-=============  ===========  =========  =========  ============  ===========
+==============  =====  =========  ==========  ==========  ===========
+Run             LANES  Outline    Rows        Cells       Utilization
+==============  =====  =========  ==========  ==========  ===========
+engine-place-1  8      238 x 125  19,127 um2  12,051 um2  63.0%
+engine-place-2  6      227 x 118  16,259 um2  10,232 um2  62.9%
+engine-place-4  6      237 x 113  16,211 um2  10,228 um2  63.1%
+engine-place-5  6      260 x 103  16,183 um2  10,227 um2  63.2%
+engine-place-6  6      260 x 103  16,183 um2  10,260 um2  63.4%
+==============  =====  =========  ==========  ==========  ===========
 
 The outline became lower and wider twice, so that the top's spine could grow,
 first to 140 um and then to 190 um, while the die stays near 1.3 : 1
@@ -57,6 +57,7 @@ engine-place-5   place     -25.9 ps     -29.9 ps   -2.4 ps   -7.3 ps
 engine-place-5   grt       14.3 ps      0          23.5 ps   4.2 ps
 engine-place-6   place     -25.4 ps     -56.2 ps   -5.4 ps   -8.8 ps
 engine-place-6   grt       3.0 ps       0          20.3 ps   8.7 ps
+engine-place-7   grt       6.2 ps       0          26.6 ps   10.3 ps
 ===============  ========  ===========  =========  ========  =========
 
 In engine-place-2 the placed slack was 0.9 ps beyond 5% of the period. All
@@ -77,9 +78,11 @@ pins east (below) and placed at 12.2 ps. In engine-place-4 the placed slack
 was -42.5 ps, again only in one lane's union adder (``aligned_larger`` to
 ``added_overflow``, 691 ps of logic), and 12.3 ps after the tree.
 
-Clock insertion inside the engine is 386 ps from the ``clk`` pin to the
+Clock insertion inside the engine was 386 ps from the ``clk`` pin to the
 latest register at the slow corner (engine-place-6), 6 ps above the 300 to
-380 ps that the plan expects. The lane clock gate's clock pin is 97 ps from
+380 ps that the plan expects. In engine-place-7 the tree was built with its
+wires priced on M5 and of BUFx12f, BUFx8 and BUFx4f: the registers are then
+reached in 299 to 319 ps (median 306 ps) and the SRAMs in 298 to 309 ps. The lane clock gate's clock pin is 97 ps from
 the pin. In engine-place-4 the seven SRAM clock pins were reached in 376 to
 381 ps and the registers in 376 to 387 ps (median 379 ps), so the SRAMs sit
 on the registers' tree in effect.
@@ -105,7 +108,10 @@ The first top-level global route failed with 17,437 tracks of overflow, worst
 at the south-west engine's north edge under the PLL keep-out, where the
 routing blockages shut in the engine's test and register pins. The engine's
 pins now start at 46% of the edge, clear of the keep-out in the south-west
-copy, and the bank port runs from 61% of the edge to the corner.
+copy: the register port to 56%, the bank port from 57% to 8 um from the
+corner, then the test pins and the clock. The test pins sit at the inner
+corner so that the top's chains reach the south edge down the channel between
+the engines.
 
 Not checked
 -----------

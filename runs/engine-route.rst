@@ -20,8 +20,9 @@ Target                 Result under ``build/flow/scu_engine``
 =====================  ==========================================================
 
 Detailed routing starts only when the global route passes the route gate
-(``flow/scripts/route_gate.py``): no gcell edge over its capacity unless the
-router reports free tracks on it, and setup slack within 5% of the period.
+(``flow/scripts/route_gate.py``). No gcell edge may carry more wires than it
+has tracks, counting the 25% that the global route keeps in reserve, and the
+setup slack after repair must lie within 5% of the period.
 
 Runs
 ----
@@ -34,38 +35,42 @@ same flow on the present RTL, from the clock-tree database of the flow's run
 at that time (the floorplan step was failing on an edit of the SRAM placement
 then). engine-eco-1 is engine-route-2 with the port buffer ECO.
 
-============  ===============  =========  =========  ========  =====  ==========  ========  ========
-Run           Sign-off run     Setup SS   Hold FF    Router    DRC    Wire        Power TT  IR VDD
-                               (ps)       (ps)       markers          (um)        (mW)
-============  ===============  =========  =========  ========  =====  ==========  ========  ========
-route-1       signoff1, 2      +26.6      +4.3       0         0      390,042     65.34     0.74%
-route-2       signoff3         +13.7      +2.2       0         0      394,010     65.69     0.57%
-eco-1         signoff4, 5      +13.7      +1.3       0         0      see below   see below see below
-============  ===============  =========  =========  ========  =====  ==========  ========  ========
+==============  ============  ========  =======  ======  ===  ========  =======  ======
+Run             Sign-off run  Setup SS  Hold FF  Router  DRC  Wire      Power    IR VDD
+                              (ps)      (ps)                  (um)      TT (mW)
+==============  ============  ========  =======  ======  ===  ========  =======  ======
+engine-route-1  signoff1, 2   +26.6     +4.3     0       0    390,042   65.34    0.74%
+engine-route-2  signoff3      +13.7     +2.2     0       0    394,010   65.69    0.57%
+engine-eco-1    signoff5      +13.7     +1.3     0       0    394,011   65.69    0.57%
+==============  ============  ========  =======  ======  ===  ========  =======  ======
 
 Setup and hold are sign-off's, with extracted parasitics, 5% OCV and 10% on
 the SRAMs, which have a typical view only, so paths through them are
 estimates. TNS is zero in every run. The flow's own final report (layout
 constraints, scan enable free) gave +11.2 ps of setup at SS and +6.8 ps of
-hold at FF for engine-route-2. Utilization is 69.8% of the core (cells, taps
-and macros), with 78,388 placed cells. Power is that of the workload run
-between ``workload_start_ns`` and ``workload_end_ns`` at the typical corner,
-40.3 mW of it in the SRAMs, and the drop is the static drop from the M6
-supply pins, against the engine's 1.0% share of the rail limit.
+hold at FF for engine-route-2. In engine-eco-1 the utilization is 69.8% of
+the core (cells, taps and macros), with 78,393 placed cells and 712,553 vias,
+and the clock reaches the registers 321 ps after the pin with 22 ps of skew.
+The worst setup path runs from ``xbar_req_ready`` to
+``u_chunk_loader.response_due[0]``, inside the request loop's 250 ps. Power is
+that of the workload run between ``workload_start_ns`` and
+``workload_end_ns`` at the typical corner, 40.3 mW of it in the SRAMs, and
+the drop is the static drop from the M6 supply pins, against the engine's
+1.0% share of the rail limit. Sign-off runs are named by their output folder
+under ``build/backend``.
 
-The global route of engine-route-2 ended with one M6 gcell edge one track over
-the adjusted capacity, which keeps a reserve on every layer::
+The global route of engine-route-2 ended with one M6 gcell edge one wire over
+its adjusted capacity, which is still within the edge's real tracks::
 
     M6              419836        124056           29.55%             1 /  0 /  1
-    [INFO GRT-9010] 1 gcell edges exceed the adjusted capacity by 1 tracks; all have free tracks.
 
-The router finished that design with no violations after five iterations.
+The router reached no violations in its sixth iteration and ended with none.
 
 Causes and fixes
 ----------------
 
-The first whole sign-off (signoff1) failed five checks. Three were faults of
-the engine's sign-off configuration and are fixed there:
+The first whole sign-off (signoff1) failed five checks. Three of them failed
+on faults of the engine's sign-off configuration, which are fixed there:
 
 * ``power`` and ``ir`` could not run, because ``[power] workload`` named
   ``test=workload`` and not the run's full name ``test=workload,cases=workload``.
@@ -86,32 +91,24 @@ five scan outputs, legalizes only the new cells, reroutes the touched nets and
 fills the rows again. The lasting fix is a buffer on each scan output in the
 stitching step, ahead of the clock tree and repair.
 
-Two items stay open in ``signoff/pending``:
+The 25 unread inputs of ``structure`` (``csr_addr[1:0]``,
+``csr_wdata[31:10]`` and ``test_mode``) are never read because the register
+port decodes word addresses, no writable field lies above bit 9, and the
+engine has no test mux of its own. The configuration now lists them under
+``[[allow]]`` with those reasons, and the check passes on engine-eco-1
+(signoff6, ``--only structure``, 7 of 7 items).
 
-* ``structure:unread_input``: 25 inputs are never read, ``csr_addr[1:0]`` and
-  ``csr_wdata[31:10]`` among them. The register port decodes word addresses
-  and its widest field has 10 bits. These need an ``[[allow]]`` entry with
-  that reason in the engine's sign-off configuration, or a change of the RTL.
-* ``record``: ``runs/signoff.csv`` has no row for the engine. A whole run with
-  ``--record`` writes it once the engine layout is frozen.
+One item stays open in ``signoff/pending``. ``record`` fails because
+``runs/signoff.csv`` has no row for the engine. A whole run with ``--record``
+writes it once the engine layout is frozen.
 
 Sign-off excerpts
 -----------------
 
-signoff3 (engine-route-2), the failing items and the verdict::
+signoff3 (engine-route-2), the item that the ECO fixed::
 
-    OPEN  structure    5 of 6 items passed, 52 s
-            fail unread_input: 25 unread inputs not listed under [[allow]] what = "unread_input": csr_addr[0], csr_addr[1], csr_wdata[10], csr_wdata[11], csr_wdata[12] and 20 more
     FAIL  electrical   12 of 13 items passed, 492 s
             fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_out[6], scan_out[7]
-    PASS  slack        36 of 36 items passed, 494 s
-    PASS  power        3 of 3 items passed, 1423 s
-    PASS  ir           2 of 2 items passed, 1618 s
-    PASS  drc          3 of 3 items passed, 1800 s
-            note: the deck ran on 58 of the die's 286 windows; --seed draws others
-            note: 23870 markers lie in 13 rules that stock blocks break too, and are not judged
-    OPEN  record       0 of 1 items passed, 0 s
-    figures: ... wire_length_um=3.9401e+05 power_mw=65.69 period_ns=0.851 setup_slack_ns=0.013651 hold_slack_ns=0.002197
     SIGNOFF FAIL scu_engine (not signed off): 26 passed; failed: electrical; open: structure, record
 
 signoff4 (engine-eco-1, slack and electrical only)::
@@ -120,12 +117,32 @@ signoff4 (engine-eco-1, slack and electrical only)::
     PASS  slack        36 of 36 items passed, 369 s
     figures: period_ns=0.851 setup_slack_ns=0.013685 hold_slack_ns=0.001251
 
+signoff5 (engine-eco-1, whole)::
+
+    OPEN  structure    5 of 6 items passed, 50 s
+            fail unread_input: 25 unread inputs not listed under [[allow]] what = "unread_input": csr_addr[0], csr_addr[1], csr_wdata[10], csr_wdata[11], csr_wdata[12] and 20 more
+    PASS  lvs          7 of 7 items passed, 237 s
+    PASS  routing      6 of 6 items passed, 622 s
+    PASS  electrical   13 of 13 items passed, 743 s
+    PASS  slack        36 of 36 items passed, 746 s
+    PASS  power        3 of 3 items passed, 967 s
+    PASS  ir           2 of 2 items passed, 1100 s
+    PASS  drc          3 of 3 items passed, 1726 s
+            note: the deck ran on 58 of the die's 286 windows; --seed draws others
+            note: 23868 markers lie in 13 rules that stock blocks break too, and are not judged
+    OPEN  record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for scu_engine: run once with --record, and commit it
+    figures: ... synth_cells=71166 die_area_um2=26780 core_area_um2=25963 cell_area_um2=10898 wire_length_um=3.9401e+05 power_mw=65.69 period_ns=0.851 setup_slack_ns=0.013685 hold_slack_ns=0.001251
+    SIGNOFF OPEN scu_engine (not signed off): 27 passed; open: structure, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Not checked
 -----------
 
 DRC ran on 58 of the 286 windows of 10 um, as sign-off draws them. The SRAMs
 are black boxes in DRC and LVS, and their power is the stated figure plus
-what their Liberty gives. Hold at the fast corner is 1.3 ps on
-``scan_in[5]`` into a scan input and 2 to 4 ps on ``xbar_req_ready``, which
-leaves none of the 4 to 6 ps that flat timing across both levels can take
-from a block; the views for the top still come from the placed engine.
+what their Liberty gives. Hold at the fast corner is 1.3 ps, from
+``scan_in[5]`` into the scan input of ``u_chunk_loader.buffer_line[0][67]``.
+That leaves none of the 4 to 6 ps that flat timing across both levels can
+take from a block, so the flat timing of the top must be read before the
+engine is frozen. The engine's views for the top are still written from its
+clock-tree database, not from this routed one.

@@ -12,20 +12,19 @@ missed by 65 ps::
 
 Cells by unit (``flow/scripts/count_cells.py`` on the flat netlist):
 
-=====================  ======  =========
-Unit                   Cells   Registers
-=====================  ======  =========
-u_chunk_loader          7,660      2,252
-gen_lane[0] to [7]      7,285      1,026  (each)
-u_level_writer          5,197      1,650
-u_level_scanner_0..3    2,012      557 to 571
-                        to 2,162
-(top)                   1,931          0
-u_engine_csr              920        220
-u_value_fetch             641        336
-u_coiterator              465        145
-total                  83,488     15,068
-=====================  ======  =========
+============================  ==============  ==========
+Unit                          Cells           Registers
+============================  ==============  ==========
+u_chunk_loader                7,660           2,252
+gen_lane[0] to [7], each      7,285           1,026
+u_level_writer                5,197           1,650
+u_level_scanner_0 to 3, each  2,012 to 2,162  557 to 571
+(top)                         1,931           0
+u_engine_csr                  920             220
+u_value_fetch                 641             336
+u_coiterator                  465             145
+total                         83,488          15,068
+============================  ==============  ==========
 
 The eight value lanes hold 70% of the cells. The same RTL was synthesized at
 other lane counts to find the one nearest the planned 68,000 cells:

@@ -24,3 +24,10 @@ top-place-10,scu,global route,-200.7,-24205.5,-5.5,0,,6583,46046,d6ae716+
 engine-place-6,scu_engine,placement,-25.4,-56.2,-8.8,,,10466,74474,d6ae716+
 engine-grt-6,scu_engine,global route,3.0,0.0,8.7,0,,10898,78388,d6ae716+
 top-place-11,scu,global route (overflow),-429.3,-106060.8,-3.5,57,,,,a1a579c+
+engine-place-7,scu_engine,placement,-25.4,-56.2,-8.8,,,10466,74474,a1a579c+
+engine-grt-7,scu_engine,global route,6.2,0.0,10.3,0,,10770,77252,a1a579c+
+top-place-12,scu,global route,-222.6,-31814.1,-14.5,0,,,,a1a579c+
+top-place-13,scu,global route,-176.3,-12058.1,-8.8,0,,6403,44665,a1a579c+
+engine-route-1,scu_engine,sign-off,26.6,0.0,4.3,0,0,10936,77906,7ca5b50+
+engine-route-2,scu_engine,sign-off,13.7,0.0,2.2,1,0,10898,78388,a1a579c+
+engine-eco-1,scu_engine,sign-off (ECO),13.7,0.0,1.3,,0,10898,78393,818ee0b+

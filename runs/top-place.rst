@@ -6,44 +6,48 @@ engine's M6 supply straps as pins, and Liberty at SS, TT and FF, each written
 in a session of its own from the engine with its clock tree. The engines
 stand 2x2 around the spine (R0, MY, MX, R180), the four banks upright in the
 spine with their pin edges toward the crossbar (MY west, R0 east), and the
-PLL in the spine's south half at x 60 to 96 um, 8 um above the spine's south
-edge, with no rows, cells or signal wires in the 8 um ring around it except a
-1 um corridor in front of each pin. The die follows from the engine's outline.
+PLL in the spine's south half at x 60 to 96 um, 12 um above the spine's south
+edge (y 121 to 157 um), with no rows, cells or signal wires in the 8 um ring
+around it except a 1 um corridor in front of each pin. The die follows from the engine's outline.
 
 Runs
 ----
 
-========  =======================================  =========  ==========  ===========
-Run       Change                                   Setup WNS  TNS         Overflow
-                                                   (place)    (place)     (global
-                                                                          route)
-========  =======================================  =========  ==========  ===========
-top-1     first placement                          -871 ps    -56,980 ps  not reached
-top-2     reset clear arcs, engine scan inputs,    -557 ps    -5,888 ps   routing
-          wrappers built in place, refill region                          stopped
-top-3     macros on tracks, engine pins east       -230 ps    -2,068 ps   8,979
-top-4     no M6 straps over the banks, top straps  -230 ps    -2,068 ps   4,263
-          at 10.8 um
-top-5     spine 140 um, engine 237 x 113, ring     -128 ps    -1,127 ps   715
-          pins north of the keep-out
-top-6     PLL 12 um above the spine's edge, ring   -265 ps    -42,353 ps  1,947
-          pins at the banks' height only
-top-7     ring pins back to the full height, 15%   -250 ps    -39,799 ps  418 after
-          reserve on M4 and M6                                            repair
-top-8     no refill region, no rows outside the    -176 ps    -6,518 ps   248 (free
-          spine but for the south channel                                 tracks)
-top-9     spine 190 um, engine 260 x 103, refill   -427 ps    -132,304   0 (188 edges
-          region back, no repair at global route                          over the
-                                                                          reserve)
-top-10    scan inputs cut in functional mode       -403 ps    -113,537   0 (195 edges
-          within each clock                                               over the
-                                                                          reserve)
-top-11    PLL back at 8 um above the spine, ring   -429 ps    -106,061   57 (37 short
-          pins 28 um about the middle, engines                            of tracks)
-          on core_clk alone
-top-12    REFCLK joined to the port's net after    see below  see below  see below
-          the clock tree
-========  =======================================  =========  ==========  ===========
+======  =======================================  =========  ==========  ============
+Run     Change                                   Setup WNS  TNS         Overflow
+                                                 (place)    (place)     (global
+                                                                        route)
+======  =======================================  =========  ==========  ============
+top-1   first placement                          -871 ps    -56,980 ps  not reached
+top-2   reset clear arcs, engine scan inputs,    -557 ps    -5,888 ps   routing
+        wrappers built in place, refill region                          stopped
+top-3   macros on tracks, engine pins east       -230 ps    -2,068 ps   8,979
+top-4   no M6 straps over the banks, top straps  -230 ps    -2,068 ps   4,263
+        at 10.8 um
+top-5   spine 140 um, engine 237 x 113, ring     -128 ps    -1,127 ps   715
+        pins north of the keep-out
+top-6   PLL 12 um above the spine's edge, ring   -265 ps    -42,353 ps  1,947
+        pins at the banks' height only
+top-7   ring pins back to the full height, 15%   -250 ps    -39,799 ps  418 after
+        reserve on M4 and M6                                            repair
+top-8   no refill region, no rows outside the    -176 ps    -6,518 ps   248 (free
+        spine but for the south channel                                 tracks)
+top-9   spine 190 um, engine 260 x 103, refill   -427 ps    -132,304    0 (188 edges
+        region back, no repair at global route                          over the
+                                                                        reserve)
+top-10  scan inputs cut in functional mode       -403 ps    -113,537    0 (195 edges
+        within each clock                                               over the
+                                                                        reserve)
+top-11  PLL back at 8 um above the spine, ring   -429 ps    -106,061    57 (37 short
+        pins 28 um about the middle, engines                            of tracks)
+        on core_clk alone
+top-12  PLL at 12 um again, reference branch     -364 ps    -94,030     0 (104 edges
+        kept at the engines in the layout                               over the
+                                                                        reserve)
+top-13  clock wires priced on M5, BUFx12f tree   -336 ps    -92,901     0 (155 edges
+        at both levels                                                  over the
+                                                                        reserve)
+======  =======================================  =========  ==========  ============
 
 Placement slack is read at SS with ideal clocks and the functional
 constraints (``make timing-top-place``).
@@ -97,65 +101,99 @@ come down into the spine::
 top-6 to top-9. The reference tree could not reach REFCLK: the keep-out
 touched the engine below, so the pin's corridor led only into the engine,
 which M7 alone crosses, and the global route took REFCLK's net through the
-PLL. The PLL now stands 12 um above the spine's edge (y 131 to 167 um), which
-leaves a 4 um lane under the keep-out. Rows outside the spine and the south
-channel are cut, because the AXI port buffers had drawn their wires down the
-north channel. The refill region overloaded the 28 um band above the banks and was
-dropped in top-8; with the 190 um spine the band is 53 um tall and the region
-is back in top-9. At global route the repair then buffered about 30,000 nets
-into and over the engines and banks, and the routes that followed overflowed,
-so the top's global route runs without repair for now. At 140 um the cuts
-through the crossbar used up to 90% of their tracks (``make spine-cuts-top``),
-so the spine grew to 190 um and the engine became 260 x 103 um (63.2%), which
-keeps the die at 548 x 408 um (1.34 : 1).
+PLL. The PLL now stands 12 um above the spine's edge, 4 um above the plan's
+place, which leaves a 4 um lane under the keep-out. Rows outside the spine
+and the south channel are cut, because the AXI port buffers had drawn their
+wires down the north channel. The refill region overloaded the 28 um band
+above the banks at 140 um and was dropped in top-8; with the 190 um spine the
+band is 53 um tall and the region is back in top-9. At global route the
+repair buffered about 30,000 nets into and over the engines and banks, and
+the routes that followed overflowed, so the top's global route runs without
+repair for now. At 140 um the cuts through the crossbar used up to 90% of
+their tracks, so the spine grew to 190 um and the engine became 260 x 103 um
+(63.2%), which keeps the die at 548 x 408 um (1.34 : 1).
 
-In top-9 the global route completed. 188 gcell edges exceed the capacity
-that the 25% (15% on M4 and M6) routing reserve leaves, by 190 tracks, and
-every one of them has free tracks; no edge is short of tracks::
+top-11 and top-12. With the PLL back at the plan's 8 um, REFCLK's net again
+ran through the PLL, 37 gcell edges short of tracks, also with REFCLK joined
+to the port's net after the tree; the PLL stays at 12 um. Stopping the
+reference branch at the engines' clock pins (for the crossing check) made the
+tree builder ignore the engines' own insertion: the engines' registers came
+about 200 ps after the top's. The layout's constraints now keep both branches
+there.
 
-    [INFO GRT-9010] 188 gcell edges exceed the adjusted capacity by 190 tracks; all have free tracks.
+top-13. The clock wires were priced at the platform's 51 ohm/um while the
+trunks run on M5 at 19; with ``set_wire_rc -clock -layer M5`` and a tree of
+BUFx12f, BUFx8 and BUFx4f the engine's insertion fell from 386 to about
+306 ps and the top's latest register from 748 to 668 ps.
 
-Spine track use by vertical cut, top-9, global route (every 10 um; cuts
-under 30% left out):
+In top-13 the global route completed. 155 gcell edges exceed the capacity
+that the 25% (15% on M4 and M6) routing reserve leaves, every one with free
+tracks; no edge is short of tracks::
+
+    [INFO GRT-9010] 155 gcell edges exceed the adjusted capacity by 156 tracks; all have free tracks.
+
+Spine track use by vertical cut over the whole 190 um of the spine, top-13,
+global route (every 10 um; cuts under 35% left out; the runs before top-13
+counted only the spine's lower 120 um):
 
 =======  ======  ======  =====
 Cut x    Tracks  Routes  Use
 =======  ======  ======  =====
-210 um    4,125   1,252  30.4%
-230 um    4,125   1,403  34.0%
-250 um    6,940   3,490  50.3%
-260 um    6,940   4,283  61.7%
-270 um    6,940   4,473  64.5%
-280 um    6,940   3,970  57.2%
-290 um    6,940   4,103  59.1%
-300 um    6,940   3,224  46.5%
-320 um    4,125   1,295  31.4%
+220 um    7,469   2,874  38.5%
+230 um    7,469   3,117  41.7%
+240 um   10,999   4,597  41.8%
+250 um   10,999   5,562  50.6%
+260 um   10,999   6,349  57.7%
+270 um   10,999   6,463  58.8%
+280 um   10,999   5,673  51.6%
+290 um   10,999   5,399  49.1%
+300 um   10,999   5,054  45.9%
+310 um   11,397   4,697  41.2%
+340 um    7,469   2,985  40.0%
 =======  ======  ======  =====
 
-No cut uses more than 70% of its tracks. Cuts through a bank have fewer
-tracks, since only M6 runs west to east over it.
+No cut uses more than 70% of its tracks; cuts through a bank have fewer
+tracks, since only M6 runs west to east over it. ``make spine-cuts-top``
+fails on any cut above 70%, as it did at 140 um (6 cuts, up to 90%).
 
-At global route (clock tree built, no repair after it) top-9 reads -196.5 ps
-of setup slack (TNS -31,715 ps) at SS and -20.5 ps of hold at FF. The core
-clock tree reaches its sinks in 228 to 565 ps at the slow corner, the
-engines' clock pins first, to which the engine adds about 380 ps.
+At global route top-13 reads -176.3 ps of setup slack (TNS -12,058 ps) at SS
+and -8.8 ps of hold at FF, with no repair after the tree's. Clock arrival
+from ``CLKOUT`` at SS, on the global routes:
+
+==========================  ============
+Sinks                       Arrival
+==========================  ============
+engine clock pins           235 to 248 ps
+engine registers (+306 ps)  about 541 to 554 ps
+banks                       625 to 639 ps
+top core registers          471 to 668 ps, median 619 ps
+``axi_aclk`` port           605 ps
+==========================  ============
+
+The top's latest registers are 18 ps beyond the 650 ps insertion limit, and
+the spread from the engines' registers to them is about 120 ps. These are
+estimates from one corner on global routes, not the flat timing of a routed
+design.
 
 Remaining placement misses
 --------------------------
 
-The worst placed paths of top-5 run from ``u_ref_reset_sync.second`` through
-the core reset synchronizer's test-mode bypass to the register file
-(-128 ps against the 851 ps crossing bound). Synthesis builds the bypass
-``test_mode ? rst_n_in : second`` with a consensus term, so ``test_mode`` = 0
-does not cut the arc from ``rst_n_in``. The fix is in the RTL wrapper (the
-bypass from instantiated cells). The other misses, up to -42 ps, are AXI ready
-inputs into the refill engine and the core reset into the engines, before the
-clock tree.
+In top-13 after the tree, the worst paths run from ``axi_wready`` into 16
+registers of the refill engine (-176 ps): the ready input reaches the
+register file's enables through 250 to 350 ps of logic after its 300 ps
+input budget and the 110 um from the north pins. Next come the engines'
+requests into the crossbar (-52 ps) and the core reset (-27 ps). In earlier
+runs the reference reset synchronizer's output reached the register file
+through the core synchronizer's test-mode bypass (-128 ps in top-5):
+synthesis builds ``test_mode ? rst_n_in : second`` with a consensus term, so
+``test_mode`` = 0 does not cut the arc from ``rst_n_in``; building the
+synchronizer wrappers in place removed most of it.
 
 Not checked
 -----------
 
-The top has not passed global route yet, so the spine's track table by cut
-(``make spine-cuts-top``), the clock tree's insertion and skew from
-``CLKOUT``, and timing after the tree were not read. Shift mode is not timed
-by the flow.
+Repair at global route is off at the top, so hold at FF is not repaired past
+the tree's step. Detailed routing, extraction and flat timing across the
+levels have not been run. Shift mode is not timed by the flow. The 4 um move
+of the PLL, the 190 um spine and the engine outline depart from the plan's
+first floorplan and need its owner's review.

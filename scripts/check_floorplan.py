@@ -425,9 +425,12 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--targets", default=str(ROOT / "scripts/check_targets.toml"))
     parser.add_argument("--work", default=str(ROOT / "build/checks/settings"))
+    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"),
+                        help="pending list whose floorplan_LEVEL_ITEM rows stand for known misses, or none")
     args = parser.parse_args()
 
     report = Report(f"floorplan {args.level}")
+    report.use_pending(args.pending, f"floorplan_{args.level}_")
     targets = read_targets(args.targets, args.level)
 
     # Read the settings, the views and the layout

@@ -16,7 +16,7 @@ PLL_LEF = ROOT / "views/pll/analog_pll.lef"
 ENGINE = (238.0, 103.0)
 DIE = (504.0, 408.0)
 SPINE_SOUTH = 109.0
-PLL_AT = (60.0, SPINE_SOUTH + 8.0)
+PLL_AT = (60.0, SPINE_SOUTH + 12.0)
 PLL_SIZE = 36.0
 RING = 8.0
 CORRIDOR = 1.0
@@ -173,7 +173,7 @@ def cases():
         layout.routed = False
 
     def cell_in_ring(layout):
-        layout.cells.append(("TAP_ring", "TAPCELL_ASAP7_75t_R", 100.0, SPINE_SOUTH + 2.0))
+        layout.cells.append(("TAP_ring", "TAPCELL_ASAP7_75t_R", 100.0, PLL_AT[1] - 6.0))
 
     def fill_on_ring_edge(layout):
         layout.cells.append(("FILLER_ring", "FILLERxp5_ASAP7_75t_R", 103.95, 140.0))
@@ -182,7 +182,7 @@ def cases():
         layout.wires["far_net"].append("M6 ( 40000 140000 ) ( 120000 * )")
 
     def via_in_ring(layout):
-        layout.wires["far_net"].append(f"M1 ( 101000 {dbu(SPINE_SOUTH + 3.0)} ) VIA12")
+        layout.wires["far_net"].append(f"M1 ( 101000 {dbu(PLL_AT[1] - 5.0)} ) VIA12")
 
     def special_over_ring(layout):
         layout.special.append(("shield_net", f"M7 200 ( 55000 {dbu(SPINE_SOUTH)} ) ( 55000 {dbu(SPINE_SOUTH + 60.0)} )"))
@@ -206,7 +206,7 @@ def cases():
 
     def moved_pll(layout):
         layout.routed = False
-        layout.pll_at = (PLL_AT[0], PLL_AT[1] + 4.0)
+        layout.pll_at = (PLL_AT[0], PLL_AT[1] - 4.0)
 
     def garbage(layout):
         layout.garbage = True

@@ -102,24 +102,24 @@ def engine_fixture(folder, max_layer="M6", value_b="N", south_pin=False, clock_x
 
 
 def top_fixture(folder, channel=12.0, engine_3="FN", keepout_cell=False, axi_x=241.0, order=(0, 1, 2, 3)):
-    die = (482.0, 368.0)
+    die = (482.0, 438.0)
     width, height = 227.0, 118.0
     east = 8.0 + width + channel
     components = [
         ("u_engine_2", "scu_engine", 8.0, 6.0, "N"),
         ("u_engine_3", "scu_engine", east, 6.0, engine_3),
-        ("u_engine_0", "scu_engine", 8.0, 244.0, "FS"),
-        ("u_engine_1", "scu_engine", east, 244.0, "S"),
-        ("u_pll", "analog_pll", 60.0, 132.0, "N"),
+        ("u_engine_0", "scu_engine", 8.0, 314.0, "FS"),
+        ("u_engine_1", "scu_engine", east, 314.0, "S"),
+        ("u_pll", "analog_pll", 60.0, 136.0, "N"),
         ("u_bank_0.u_ram", "fakeram7_256x256", 125.0, 142.032, "FN"),
         ("u_bank_1.u_ram", "fakeram7_256x256", 169.75, 142.032, "FN"),
         ("u_bank_2.u_ram", "fakeram7_256x256", 279.0, 142.032, "N"),
         ("u_bank_3.u_ram", "fakeram7_256x256", 323.75, 142.032, "N"),
     ]
-    pins = [("axi_aclk", axi_x, 368.0 - 0.042), ("axi_awvalid", 250.0, 368.0 - 0.042),
+    pins = [("axi_aclk", axi_x, 438.0 - 0.042), ("axi_awvalid", 250.0, 438.0 - 0.042),
             ("ahb_hsel", 230.0, 0.042), ("irq", 231.0, 0.042), ("fab_clk", 232.0, 0.042),
             ("core_rst_n", 233.0, 0.042), ("test_mode", 234.0, 0.042), ("scan_en", 235.0, 0.042),
-            ("ring_in_data[0]", 0.042, 184.0), ("ring_out_data[0]", 482.0 - 0.042, 184.0)]
+            ("ring_in_data[0]", 0.042, 219.0), ("ring_out_data[0]", 482.0 - 0.042, 219.0)]
     nets = []
     engines = [f"u_engine_{index}" for index in order]
     for chain in range(12):
@@ -265,7 +265,7 @@ endmodule
 def floorplan(level, fixture, **changes):
     folder = OUT / "floorplan" / "_".join([level] + (list(changes) or ["good"]))
     def_file, config = fixture(folder, **changes)
-    return [SCRIPTS / "check_floorplan.py", level, "--def", str(def_file), "--config", str(config),
+    return [SCRIPTS / "check_floorplan.py", level, "--def", str(def_file), "--config", str(config), "--pending", "none",
             "--work", str(folder / "settings")]
 
 
@@ -293,6 +293,16 @@ def cases():
     missing[3] = str(OUT / "floorplan/no_such.def")
     yield "floorplan engine missing DEF", missing, 2, "CANNOT RUN: missing file"
     yield "floorplan top good", floorplan("scu", top_fixture), 0, "0 failed"
+    listed = OUT / "floorplan" / "pending_listed"
+    listed.parent.mkdir(parents=True, exist_ok=True)
+    listed.write_text("floorplan_scu_channel.u_engine_2.u_engine_3  a 14 um channel, listed\n"
+                      "floorplan_scu_channel.u_engine_0.u_engine_1  a 14 um channel, listed\n")
+    wide = floorplan("scu", top_fixture, channel=14.0)
+    wide[wide.index("none")] = str(listed)
+    yield "floorplan top 14 um channel listed in pending", wide, 0, "LISTED channel.u_engine_2.u_engine_3"
+    stale = floorplan("scu", top_fixture)
+    stale[stale.index("none")] = str(listed)
+    yield "floorplan top pending row for a met target", stale, 1, "remove the row"
     yield "floorplan top cell in the PLL keep-out", floorplan("scu", top_fixture, keepout_cell=True), 1, \
         "FAIL pll_keepout"
     yield "floorplan top 14 um channel", floorplan("scu", top_fixture, channel=14.0), 1, \

@@ -22,20 +22,42 @@ class Report:
         self.title = title
         self.passed = 0
         self.failed = 0
+        self.listed = 0
+        self.pending = {}
+        self.prefix = ""
         print(f"{title}: start", flush=True)
+
+    def use_pending(self, path, prefix):
+        """Takes misses that signoff/pending lists under PREFIX + item name."""
+        self.prefix = prefix
+        if path == "none":
+            return
+        for line in open(need_file(path)):
+            words = line.split(None, 1)
+            if words and not line.startswith("#") and ":" not in words[0]:
+                self.pending[words[0]] = words[1].strip() if len(words) > 1 else ""
 
     def note(self, text):
         print(f"  {text}", flush=True)
 
     def item(self, name, good, text):
-        if good:
+        key = self.prefix + name
+        if key in self.pending and good:
+            self.failed += 1
+            print(f"  FAIL {name}: {text}; met, so remove the row {key} from the pending list", flush=True)
+        elif key in self.pending:
+            self.listed += 1
+            print(f"  LISTED {name}: {text}; pending as {key}: {self.pending[key]}", flush=True)
+        elif good:
             self.passed += 1
+            print(f"  pass {name}: {text}", flush=True)
         else:
             self.failed += 1
-        print(f"  {'pass' if good else 'FAIL'} {name}: {text}", flush=True)
+            print(f"  FAIL {name}: {text}", flush=True)
 
     def finish(self):
-        print(f"{self.title}: {self.passed} passed, {self.failed} failed", flush=True)
+        listed = f", {self.listed} listed misses" if self.listed else ""
+        print(f"{self.title}: {self.passed} passed, {self.failed} failed{listed}", flush=True)
         return 0 if self.failed == 0 and self.passed > 0 else 1
 
 

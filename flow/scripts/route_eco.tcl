@@ -7,7 +7,7 @@ read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set block [ord::get_db_block]
 
-# find output ports that share their net with logic
+# find output ports without a buffer of their own
 # Scan stitching after placement can hang a chain's last flop, which also
 # feeds logic, straight on a scan output, so that port has no buffer of its own.
 set unbuffered {}
@@ -15,9 +15,9 @@ foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT"} continue
     set net [$bterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    set cells [$net getITerms]
-    set driver_master [[[lindex $cells 0] getInst] getMaster]
-    if {[llength $cells] == 1 && [string match "BUF*" [$driver_master getName]]} continue
+    set pins [$net getITerms]
+    set driver_master [[[lindex $pins 0] getInst] getMaster]
+    if {[llength $pins] == 1 && [string match "BUF*" [$driver_master getName]]} continue
     lappend unbuffered [$bterm getName]
 }
 puts "eco: [llength $unbuffered] output ports without a buffer of their own: $unbuffered"
@@ -46,8 +46,9 @@ foreach port $unbuffered {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
     set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
-    set buffer [insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins [get_ports $port] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index]
+    insert_buffer -buffer_cell $::env(ECO_BUFFER) -load_pins [get_ports $port] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
     lappend touched [$net getName] [[$bterm getNet] getName]
     puts "eco: buffered $port"
     incr index

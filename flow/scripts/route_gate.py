@@ -1,10 +1,16 @@
 # Global route gate before detailed routing
 
+import glob
+import os
 import re
 import sys
 
+# The stock flow keeps a stage's reports beside its logs, and its global route
+# keeps 25% of each layer's tracks in reserve unless told otherwise.
 log_path = sys.argv[1]
 period_ps = float(sys.argv[2])
+reserve = float(sys.argv[3]) if len(sys.argv) > 3 else 0.25
+reports = os.path.dirname(log_path).replace("/logs/", "/reports/")
 text = open(log_path).read()
 
 # read the last congestion table and the slack after repair
@@ -16,12 +22,21 @@ over_adjusted = int(totals[-1][2])
 slack_ps = float(slacks[-1])
 print(f"route gate: {over_adjusted} gcell edges over the adjusted capacity, setup slack {slack_ps:.1f} ps")
 
-# allow edges over the adjusted capacity only where real tracks are free
-# The adjusted capacity keeps a reserve of every layer, so an edge one track
-# over it can still be routed.
-excess = re.findall(r"GRT-9010\] .*", text)
-if over_adjusted and not (excess and excess[-1].endswith("all have free tracks.")):
-    sys.exit("route gate: the global route overflows")
+# hold each crowded edge to its real track count
+# An edge over the adjusted capacity overflows only where it also uses up the
+# reserved tracks.
+if over_adjusted:
+    found = sorted(glob.glob(os.path.join(reports, "congestion*.rpt")), key=os.path.getmtime)
+    if not found:
+        sys.exit(f"route gate: no congestion report in {reports}")
+    edges = re.findall(r"capacity:(\d+) usage:(\d+)", open(found[-1]).read())
+    if not edges:
+        sys.exit(f"route gate: {found[-1]} lists no crowded edge")
+    for capacity, usage in edges:
+        tracks = int(capacity) / (1.0 - reserve)
+        print(f"route gate: edge with {usage} wires on {capacity} adjusted, {tracks:.1f} real tracks")
+        if int(usage) > tracks:
+            sys.exit("route gate: the global route overflows")
 
 # allow at most 5% of the period of negative slack
 if slack_ps < -0.05 * period_ps:
