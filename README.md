@@ -17,7 +17,49 @@ ring bus. The design has 32 SRAM macros as placed.
 
 ## Status
 
-STATUS_TABLE
+The engine partition is routed and its whole sign-off run is open on one item
+only; the top level is placed and global-routed, with setup still missed. The
+design is **not signed off**. Figures come from the runs named, whose commits
+are in [runs/runs.csv](runs/runs.csv); the engine's RTL has not changed since
+commit 818ee0b, on which its sign-off run was made.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Engine cells at synthesis (`LANES` = 6) | nearest 68,000 | 70,513 | engine-synth-2 |
+| Engine setup slack, SS, sign-off | >= 0 | +13.7 ps | engine-eco-1 (sign-off) |
+| Engine hold slack, FF, sign-off | >= 0 | +1.3 ps | engine-eco-1 (sign-off) |
+| Engine router and DRC markers | 0 | 0 and 0 | engine-eco-1 (sign-off) |
+| Engine static IR drop, VDD | <= 1.0% | 0.57% (estimate: SRAM power from Liberty) | engine-eco-1 (sign-off) |
+| Engine power, workload, TT | | 65.7 mW, 40.3 mW of it in SRAMs (estimate) | engine-eco-1 (sign-off) |
+| Engine utilization at the start | 63% | 64.6% placed, 69.8% routed | engine-place-6, engine-eco-1 |
+| Engine match rate, workload | >= 990 permille | 1000 permille | engine bench, run test=workload |
+| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (record only) | engine-eco-1 (sign-off) |
+| Top cells at synthesis | <= 56,000 ceiling | 31,244 | top-synth (runs/top-place.rst) |
+| Top placed setup slack, SS | within 5% (-43 ps) | -200.7 ps | top-place-10 |
+| Top global route overflow | 0 | 0 | top-place-10 |
+| Match rate over four engines | >= 990 permille | 1000 permille | top bench, run test=workload |
+| Crossbar read latency, worst pair | <= 7 cycles | 5 cycles | top bench, run test=latency |
+| Clock insertion and skew from CLKOUT | <= 650 ps, <= 120 ps | 564 ps and 143 ps (estimate on global routes) | flat timing preview |
+| SLVT share | <= 32% | 0% at both levels | check-slvt on placed layouts |
+| Coverage, lines and branches | >= 90% | engine 100% and 99.2%, top 98.9% and 97.8% | sign-off coverage |
+| Mutants caught, all and control | 26 of 30, 14 of 20 | engine 30 and 20, top 30 and 19 | sign-off mutants |
+
+Closed: both benches with mutants and coverage, the engine's layout through
+GDS with a whole sign-off run (timing, routing, DRC, LVS, equivalence,
+crossings, IR, power), the floorplan, scan, SLVT, reset and scan-shift checks,
+and the design review's tests for DR-1 to DR-8 and R2-1 and R2-3.
+
+Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
+
+- the top's setup at placement (-200.7 ps, AXI inputs into the refill engine
+  and register paths into the engines), its clock tree against the 650 ps and
+  120 ps caps (DR-12), detailed routing, GDS and a whole sign-off run, and with
+  them the PLL keep-out over wires and the PLL pin IR drop (R2-2);
+- flat timing across both levels on routed parasitics;
+- the engine's `record` row, until a frozen layout is recorded;
+- the east engines' channel of 12.008 um against 12 um;
+- the spine track count of the specification, derived for 120 um, has not been
+  redone for the 190 um spine that global route needed (DR-9).
 
 ## Documents
 
