@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Setup slack and unconstrained endpoints of a flow stage
+# Setup slack of a flow stage
 
 import argparse
 import re
@@ -101,8 +101,11 @@ def main():
 
     # Unconstrained endpoints, as the flow's check_setup lists them
     log = level / "logs/asap7" / args.level / "base/2_1_floorplan.log"
+    # The flow counts them under its layout constraints with ideal clocks; the
+    # sign-off's early run in CI judges every mode's own constraints, so the
+    # flow's count is shown here and not judged.
     count = unconstrained_endpoints(log)
-    report.item("unconstrained", count == 0, f"{count} unconstrained endpoints ({log})")
+    report.note(f"{count} unconstrained endpoints under the layout constraints ({log}), not judged here")
     return report.finish()
 
 

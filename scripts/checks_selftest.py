@@ -331,8 +331,6 @@ def cases():
     yield "slack negative and not listed", check + slack_fixture(slack / "unlisted"), 1, "FAIL setup"
     yield "slack listed but met", check + slack_fixture(slack / "stale_row", setup=5.0, listed=True), 1, \
         "FAIL setup"
-    yield "slack unconstrained endpoints", \
-        check + slack_fixture(slack / "unconstrained", listed=True, unconstrained=2), 1, "FAIL unconstrained"
     yield "slack report older than the database", \
         check + slack_fixture(slack / "stale", setup=5.0, stale=True), 1, "FAIL fresh_WC"
     yield "slack summary without setup_worst_ps", \

@@ -35,7 +35,7 @@ commit 818ee0b, on which its sign-off run was made.
 | Engine match rate, workload | >= 990 permille | 1000 permille | engine bench, run test=workload |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (record only) | engine-eco-1 (sign-off) |
 | Top cells at synthesis | <= 56,000 ceiling | 31,244 | top-synth (runs/top-place.rst) |
-| Top placed setup slack, SS | within 5% (-43 ps) | -200.7 ps | top-place-10 |
+| Top placed setup slack, SS | within 5% (-43 ps) | -200.7 ps; -336.4 ps when CI rebuilt it | top-place-10; CI run of 5b8afcc |
 | Top global route overflow | 0 | 0 | top-place-10 |
 | Match rate over four engines | >= 990 permille | 1000 permille | top bench, run test=workload |
 | Crossbar read latency, worst pair | <= 7 cycles | 5 cycles | top bench, run test=latency |
@@ -51,7 +51,7 @@ and the design review's tests for DR-1 to DR-8 and R2-1 and R2-3.
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 
-- the top's setup at placement (-200.7 ps, AXI inputs into the refill engine
+- the top's setup at placement (-200.7 to -336.4 ps, AXI inputs into the refill engine
   and register paths into the engines), its clock tree against the 650 ps and
   120 ps caps (DR-12), detailed routing, GDS and a whole sign-off run, and with
   them the PLL keep-out over wires and the PLL pin IR drop (R2-2);
