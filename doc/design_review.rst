@@ -100,7 +100,8 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
      - Crossbar at the spine centre between the bank pairs; the spine is
        120 um, set by a track count with no vertical cut above 70%.
      - The top floorplan and global route, with the track count per cut in
-       the specification.
+       the specification. Open: global route has no overflow with a 190 um
+       spine, and the specification's count is for 120 um.
    * - DR-10
      - Engine SRAM pin edges do not fit in single file along two edges.
      - moderate
@@ -122,6 +123,8 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
      - None yet. The engine clock pin moves to the middle of its spine edge if
        the first tree shows more than 600 ps in total.
      - The flat insertion and skew report after the first clock trees.
+       Open: the top is not routed; an estimate on its global routes gave
+       564 ps and 143 ps.
    * - R2-1
      - After a fabric reset the fabric side sees its synchronized acknowledge
        low and raises a new write while the core side still works on an older
@@ -142,7 +145,8 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
      - Each engine's power, SRAMs included, is taken from the engine's own
        workload run and applied at its M6 supply pins in the top's IR
        analysis; a hardened block that draws nothing fails the run.
-     - The top's sign-off ``ir`` check and the PLL pin IR script.
+     - The top's sign-off ``ir`` check and the PLL pin IR script. Open: the
+       top has no sign-off run yet.
    * - R2-3
      - A fabric reset during an AHB data phase loses the transfer and answers
        OKAY.
@@ -160,5 +164,6 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
      - Each engine port group has a budget; the request-to-ready loop is
        split into engine output, crossbar and engine input shares that fit
        the period less uncertainty and skew.
-     - The engine's port budgets in its sign-off configuration, and flat
-       timing across both levels.
+     - The engine's port budgets in its sign-off configuration, which the
+       engine's sign-off meets, and flat timing across both levels. Open: flat
+       timing waits for the routed top.
