@@ -10,6 +10,9 @@ SYNTH_CMD = gatesyn $(SCU_ROOT)/tools/synth.tcl
 LAYOUT_EXE = $(shell command -v laypnr)
 LAYOUT_VERSION_CMD = laypnr -version
 
+# failing paths by register, added to every timing report of the layout
+TIMING_REPORT_HOOK = $(SCU_ROOT)/tools/failing_paths.tcl
+
 # simulation
 SIMULATE_CMD = poppy sim
 SIMULATOR_VERSION_CMD = poppy --version
