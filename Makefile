@@ -59,7 +59,7 @@ ci: ci-function ci-engine ci-top
 ci-function: model check-cases selftest-checks selftest-pll function-engine function-top mutants-engine mutants-top
 
 ci-engine: final-engine early-engine check-floorplan-engine check-slvt-engine timing-engine-place check-slack-engine \
-    xcheck-engine scan-shift-engine selftest-scan eqcheck-engine layout-engine
+    xcheck-engine scan-shift-engine selftest-scan equivalence-engine layout-engine
 
 ci-top: grt-top early-top check-floorplan-top check-slvt-top timing-top-place check-slack-top xcheck-top scan-shift-top check-pll-top-placed
 

@@ -42,7 +42,7 @@ set_clock_groups -physically_exclusive -group {core_clk axi_aclk} -group {core_r
 # The layout leaves both branches at the engines: with the reference stopped
 # there, the tree builder no longer counted the engines' own insertion.
 if {![info exists ::layout_constraints] || !$::layout_constraints} {
-    set_clock_sense -stop_propagation -clocks [get_clocks core_ref_clk] [get_pins u_engine_*/clk]
+    set_sense -type clock -stop_propagation -clocks [get_clocks core_ref_clk] [get_pins u_engine_*/clk]
 }
 
 # test controls held off
@@ -89,9 +89,9 @@ set_max_delay -ignore_clock_latency 1000 -from [get_pins u_pll/LOCK]
 # asynchronous resets
 # Each reset is asserted at once and released through its domain's reset
 # synchronizer, so its wire is bounded like a crossing. The bound is two core
-# periods, because the test-mode bypass of each synchronizer is merged into
-# complex gates by synthesis, and test_mode = 0 then no longer cuts the arcs
-# from the reset ports to the synchronous resets of the domain.
+# periods, because the test-mode bypass of each synchronizer is an AO22 cell,
+# and test_mode = 0 does not cut its arc from the reset port, so paths from
+# the ports through the bypass to the synchronous resets of the domain stay.
 set reset_ports [get_ports {ref_rst_n core_rst_n fab_rst_n}]
 set_max_delay -ignore_clock_latency 1702 -from $reset_ports
 set_false_path -hold -from $reset_ports
@@ -112,7 +112,9 @@ set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQN*]
 # bounds stay between clocks, and at the engines' scan inputs, which lie
 # behind the clock switch but are block pins to the crossing checks. Shift
 # mode times them all. The layout keeps these paths, to pad the shift paths
-# for hold.
+# for hold. Proof: flow/scripts/prove_scan_cut.tcl (make prove-scan-cut-top
+# and prove-scan-cut-engine) shows every scan enable held at 0 here and no
+# scan flop cell reading SI with SE at 0.
 if {![info exists ::layout_constraints] || !$::layout_constraints} {
     set scan_inputs [get_pins -quiet */SI]
     foreach clock {core_clk core_ref_clk fab_clk ref_clk} {

@@ -64,7 +64,7 @@ ENGINE_PLACE_FILES = flow/scripts/scan_stitch.tcl
 ENGINE_CTS_FILES = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 
 $(ENGINE)/stamps/synth.sum: FORCE
-	$(call write_stamp,$(ENGINE_RTL) tools/synth.tcl tools/tools.mk constraints/scu_engine_func.sdc,$(ENGINE_PARAMETERS))
+	$(call write_stamp,$(ENGINE_RTL) tools/synth.tcl constraints/scu_engine_func.sdc,$(ENGINE_PARAMETERS) $(firstword $(SYNTH_CMD)))
 
 $(ENGINE)/synth/scu_engine.v: $(ENGINE)/stamps/synth.sum
 	@mkdir -p $(ENGINE)/synth
@@ -116,7 +116,8 @@ early-engine: $(ENGINE)/placed.def
 # one session for each corner: timing reports and the abstract views
 orfs_var = $(shell $(call orfs,$(1)) print-$(2) 2>/dev/null | sed 's/^[A-Z_]*: //')
 one_corner = CORNER_NAME=$(2) CORNER_OUT=$(3) CORNER_DB=$(4) CORNER_TREE=$(5) CORNER_TASK=$(6) \
-    CORNER_LIBS="$(call orfs_var,$(1),$(2)_LIB_FILES)" CORNER_SDC=$(SCU_ROOT)/constraints/$(7) \
+    CORNER_LIBS="$(if $(8),$(subst $(ENGINE_VIEWS)/,$(8)/,$(call orfs_var,$(1),$(2)_LIB_FILES)),$(call orfs_var,$(1),$(2)_LIB_FILES))" CORNER_SDC=$(SCU_ROOT)/constraints/$(7) \
+    CORNER_HOOK=$(TIMING_REPORT_HOOK) \
     PLATFORM_DIR=$(ASAP7) $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit $(SCU_ROOT)/flow/scripts/one_corner.tcl
 
 .PHONY: timing-engine-place timing-engine-grt views-engine
@@ -127,6 +128,12 @@ timing-engine-place: $(ENGINE_RESULTS)/3_place.odb
 timing-engine-grt: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(call one_corner,scu_engine,WC,$(ENGINE)/timing/5_1_grt,$<,1,report,scu_engine_func.sdc)
 	$(call one_corner,scu_engine,BC,$(ENGINE)/timing/5_1_grt,$<,1,report,scu_engine_func.sdc)
+
+# scan shift and capture at the 10 ns test clock, on the global routes
+.PHONY: timing-engine-shift
+timing-engine-shift: $(ENGINE_RESULTS)/5_1_grt.odb
+	$(call one_corner,scu_engine,WC,$(ENGINE)/timing/5_1_grt_shift,$<,1,report,scu_engine_shift.sdc)
+	$(call one_corner,scu_engine,BC,$(ENGINE)/timing/5_1_grt_shift,$<,1,report,scu_engine_shift.sdc)
 
 # engine views for the top: Liberty from the placed engine with its clock
 # tree, one corner a session, and the LEF abstract. The functional
@@ -141,6 +148,12 @@ $(ENGINE_VIEWS)/scu_engine_ss.lib: $(ENGINE_RESULTS)/4_cts.odb
 $(ENGINE_VIEWS)/scu_engine.lef $(ENGINE_VIEWS)/scu_engine_tt.lib $(ENGINE_VIEWS)/scu_engine_ff.lib: $(ENGINE_VIEWS)/scu_engine_ss.lib
 
 views-engine: $(ENGINE_VIEWS)/scu_engine_ss.lib
+
+# engine views in test mode, for the top's shift timing
+ENGINE_SHIFT_VIEWS = $(ENGINE)/views_shift
+$(ENGINE_SHIFT_VIEWS)/scu_engine_ss.lib: $(ENGINE_RESULTS)/4_cts.odb
+	CORNER_LIBRARY=scu_engine_ss $(call one_corner,scu_engine,WC,$(ENGINE_SHIFT_VIEWS),$<,1,views,scu_engine_shift.sdc)
+	CORNER_LIBRARY=scu_engine_ff $(call one_corner,scu_engine,BC,$(ENGINE_SHIFT_VIEWS),$<,1,views,scu_engine_shift.sdc)
 
 # ---------------------------------------------------------------------------
 # top level, on the engine's views
@@ -159,7 +172,7 @@ TOP_PLACE_FILES = flow/scripts/scan_stitch.tcl
 TOP_CTS_FILES = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 
 $(TOP)/stamps/synth.sum: $(ENGINE_VIEWS)/scu_engine_ss.lib FORCE
-	$(call write_stamp,$(TOP_SYNTH_RTL) tools/synth.tcl tools/tools.mk constraints/scu_func.sdc $(TOP_MACRO_LIBS),top)
+	$(call write_stamp,$(TOP_SYNTH_RTL) tools/synth.tcl constraints/scu_func.sdc $(TOP_MACRO_LIBS),top $(firstword $(SYNTH_CMD)))
 
 $(TOP)/synth/scu.v: $(TOP)/stamps/synth.sum
 	@mkdir -p $(TOP)/synth
@@ -225,13 +238,31 @@ spine-cuts-top: $(TOP_RESULTS)/5_1_grt.odb
 	$(LAYOUT_EXE) -exit flow/scripts/spine_cuts.tcl > $(TOP)/reports/spine_cuts.txt 2>&1; \
 	status=$$?; grep -v "^read " $(TOP)/reports/spine_cuts.txt; exit $$status
 
+# proof that the functional constraints' scan cut holds, on the placed
+# netlist with its scan flops
+prove_scan_cut = PROOF_DB=$(2) PROOF_SDC=$(SCU_ROOT)/constraints/$(3) \
+    PROOF_LIBS="$(call orfs_var,$(1),WC_LIB_FILES)" $(LAYOUT_EXE) -exit $(SCU_ROOT)/flow/scripts/prove_scan_cut.tcl
+
+.PHONY: prove-scan-cut-engine prove-scan-cut-top
+prove-scan-cut-engine: $(ENGINE_RESULTS)/3_place.odb
+	$(call prove_scan_cut,scu_engine,$<,scu_engine_func.sdc) 2>&1 | grep "^scan cut" ; exit $${PIPESTATUS[0]}
+
+prove-scan-cut-top: $(TOP_RESULTS)/3_place.odb
+	$(call prove_scan_cut,scu,$<,scu_func.sdc) 2>&1 | grep "^scan cut" ; exit $${PIPESTATUS[0]}
+
 # equivalence of the synthesized engine with its RTL
-.PHONY: eqcheck-engine
-eqcheck-engine: $(ENGINE)/synth/scu_engine.v
-	$(EQUIVALENCE_SCRIPT) $(ENGINE)/eqcheck scu_engine $< $(ENGINE)/synth/stages "$(ENGINE_RTL)" \
+.PHONY: equivalence-engine
+equivalence-engine: $(ENGINE)/synth/scu_engine.v
+	$(EQUIVALENCE_SCRIPT) $(ENGINE)/equivalence scu_engine $< $(ENGINE)/synth/stages "$(ENGINE_RTL)" \
 	    "$(SYNTH_CELL_LIBS) $(ENGINE_SRAM_LIBS)" "clk" "" "" $(FLOW_THREADS)
 
 .PHONY: timing-top-grt
 timing-top-grt: $(TOP_RESULTS)/5_1_grt.odb
 	$(call one_corner,scu,WC,$(TOP)/timing/5_1_grt,$<,1,report,scu_func.sdc)
 	$(call one_corner,scu,BC,$(TOP)/timing/5_1_grt,$<,1,report,scu_func.sdc)
+
+# scan shift and capture at the top, with the engines' test-mode views
+.PHONY: timing-top-shift
+timing-top-shift: $(TOP_RESULTS)/5_1_grt.odb $(ENGINE_SHIFT_VIEWS)/scu_engine_ss.lib
+	$(call one_corner,scu,WC,$(TOP)/timing/5_1_grt_shift,$<,1,report,scu_shift.sdc,$(ENGINE_SHIFT_VIEWS))
+	$(call one_corner,scu,BC,$(TOP)/timing/5_1_grt_shift,$<,1,report,scu_shift.sdc,$(ENGINE_SHIFT_VIEWS))

@@ -95,11 +95,10 @@ the pin channels between the mirrored SRAMs carry their wires. In
 engine-place-6 one gcell edge exceeded the capacity left by the 25% routing
 reserve by one track, with free tracks on it. In engine-place-4 the tightest gcell was at 97% of what
 detailed routing can fill, at (166, 45) um, at the top end of the output
-SRAM's pin edge::
+SRAM's pin edge, and no part of the die was above 100%. The router's total
+over all layers::
 
     Total          2709047        669055           24.70%             0 /  0 /  0
-    [INFO GRT-9011] Tightest area (166.4, 44.5) (168.7, 46.7) um: 97% of what detailed
-    routing can fill; 0.0% of the die is above 100%.
 
 Pins moved east
 ---------------
@@ -113,10 +112,19 @@ corner, then the test pins and the clock. The test pins sit at the inner
 corner so that the top's chains reach the south edge down the channel between
 the engines.
 
+Shift mode
+----------
+
+The engine's shift mode was read on the global routes of engine-grt-7 with
+the test-mode constraints (10 ns clock, ``test_mode`` = 1, ``scan_en`` free,
+``make timing-engine-shift``). Setup has 4,790 ps to spare at SS, and hold
+meets with +26.6 ps at SS and +10.3 ps at FF, where the worst ends are the
+same adder paths as in functional mode.
+
 Not checked
 -----------
 
-Detailed routing, extraction, the fast corner's setup and hold after routing,
-and the shift mode have not been run on the engine. The views for the top come
+Detailed routing, extraction and the fast corner's setup and hold after
+routing have not been run on the engine by this flow. The views for the top come
 from the placed engine with its clock tree (``make views-engine``), so the
 top's timing of the engine's ports is an estimate until the engine is routed.

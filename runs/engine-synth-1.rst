@@ -5,10 +5,8 @@ The engine RTL of commit 2fa5703 was synthesized with all seven SRAMs and
 ``LANES`` = 8, the RTL's value then, against the slow corner with registers
 kept one for one (``make synth-engine``). It gave 83,488 cells, 15,068 of them
 registers, and 10,932 um2 of standard cells. Synthesis estimated the clock
-missed by 65 ps::
-
-    Note: [FLOW-040] 83495 cells, 15067 of them registers, area 17952.9; the clock of 851 ps
-    is missed by 65 ps, by an estimate of the layout (wires, clock tree, buffers at the ports)
+missed by 65 ps, with wires, clock tree and port buffers estimated from the
+layout (its log line is among the excerpts in the tool notes).
 
 Cells by unit (``flow/scripts/count_cells.py`` on the flat netlist):
 

@@ -31,3 +31,6 @@ top-place-13,scu,global route,-176.3,-12058.1,-8.8,0,,6403,44665,a1a579c+
 engine-route-1,scu_engine,sign-off,26.6,0.0,4.3,0,0,10936,77906,7ca5b50+
 engine-route-2,scu_engine,sign-off,13.7,0.0,2.2,1,0,10898,78388,a1a579c+
 engine-eco-1,scu_engine,sign-off (ECO),13.7,0.0,1.3,,0,10898,78393,818ee0b+
+top-place-14,scu,global route,-191.2,-26853.5,-3.6,0,,6509,45485,a1a579c+
+top-place-15,scu,global route,-199.0,-20629.2,1.3,0,,6851,50331,5b8afcc+
+top-place-16,scu,global route,-203.3,-28068.0,-6.6,0,,,,5b8afcc+

@@ -47,6 +47,15 @@ top-12  PLL at 12 um again, reference branch     -364 ps    -94,030     0 (104 e
 top-13  clock wires priced on M5, BUFx12f tree   -336 ps    -92,901     0 (155 edges
         at both levels                                                  over the
                                                                         reserve)
+top-14  east engines pulled 48 nm west, so that  -427 ps    -133,382    0 (73 edges
+        the channels stay within 12 um                                  over the
+                                                                        reserve)
+top-15  hold padded 25 ps deep after the tree,   -427 ps    -133,382    0 (103 edges
+        fabric and core reset ports timed for                           over the
+        hold in the layout                                              reserve)
+top-16  top-15 with the tree builder's skew      not read   not read    0 (136 edges
+        bounded to 100 ps (dropped)                                     over the
+                                                                        reserve)
 ======  =======================================  =========  ==========  ============
 
 Placement slack is read at SS with ideal clocks and the functional
@@ -93,10 +102,8 @@ engine became 237 x 113 um so that the die stays near 1.3 : 1 (502 x 378 um).
 The ring pins now lie between 4 um above the PLL keep-out and 4 um below the
 spine's top. The overflow fell to 715 tracks, now mostly vertical at the
 inner corners of the north engines, where their bank ports and the AXI wires
-come down into the spine::
-
-    [INFO GRT-9011] Tightest area (254.2, 257.6) (256.5, 259.9) um: 121% of what
-    detailed routing can fill; 0.1% of the die is above 100%.
+come down into the spine. The tightest gcell, at (254, 258) um, was at 121%
+of what detailed routing can fill, and 0.1% of the die was above 100%.
 
 top-6 to top-9. The reference tree could not reach REFCLK: the keep-out
 touched the engine below, so the pin's corridor led only into the engine,
@@ -128,9 +135,8 @@ BUFx12f, BUFx8 and BUFx4f the engine's insertion fell from 386 to about
 
 In top-13 the global route completed. 155 gcell edges exceed the capacity
 that the 25% (15% on M4 and M6) routing reserve leaves, every one with free
-tracks; no edge is short of tracks::
-
-    [INFO GRT-9010] 155 gcell edges exceed the adjusted capacity by 156 tracks; all have free tracks.
+tracks; no edge is short of tracks (156 tracks over the adjusted capacity in
+all).
 
 Spine track use by vertical cut over the whole 190 um of the spine, top-13,
 global route (every 10 um; cuts under 35% left out; the runs before top-13
@@ -157,8 +163,11 @@ tracks, since only M6 runs west to east over it. ``make spine-cuts-top``
 fails on any cut above 70%, as it did at 140 um (6 cuts, up to 90%).
 
 At global route top-13 reads -176.3 ps of setup slack (TNS -12,058 ps) at SS
-and -8.8 ps of hold at FF, with no repair after the tree's. Clock arrival
-from ``CLKOUT`` at SS, on the global routes:
+and -8.8 ps of hold at FF, with no repair after the tree's. top-14 reads
+-191.2 ps (TNS -26,854 ps) and -3.6 ps of hold, with 73 gcell edges over the
+reserve and a worst cut of 58.7%. Clock arrival from
+``CLKOUT`` at SS in top-13, on the global routes (top-14: engine pins 210 to
+225 ps, top core registers 468 to 676 ps):
 
 ==========================  ============
 Sinks                       Arrival
@@ -174,6 +183,54 @@ The top's latest registers are 18 ps beyond the 650 ps insertion limit, and
 the spread from the engines' registers to them is about 120 ps. These are
 estimates from one corner on global routes, not the flat timing of a routed
 design.
+
+Hold and shift mode
+-------------------
+
+In top-14 the repair after the tree had padded hold 10 ps deep on the
+placement's wire estimates, and the global routes' parasitics then left ends
+at FF up to 9 ps short, among them scan paths in the crossbar. Shift mode,
+read for the first time on top-14's global routes (``make timing-top-shift``,
+with the engines' views written in test mode), also showed the fabric reset's
+release at its synchronizer 24 ps short of removal, a check that the
+functional constraints do not make. top-15 pads hold 25 ps deep and gives the
+fabric and core reset ports their shift-mode timing in the layout's
+constraints. The repair added 6,055 hold buffers. The same flow, run again
+from synthesis, gave the same figures.
+
+============================  ==========  ==========
+Global route, top             top-14      top-15
+============================  ==========  ==========
+setup WNS at SS, functional   -191.2 ps   -199.0 ps
+setup TNS at SS, functional   -26,854 ps  -20,629 ps
+hold at SS, functional        +28.6 ps    +30.9 ps
+hold at FF, functional        -3.6 ps     +1.3 ps
+hold at SS, shift             -25.1 ps    +16.4 ps
+hold at FF, shift             -24.3 ps    -4.7 ps
+setup at SS, shift            +4,842 ps   +4,842 ps
+cells (without taps)          45,485      50,331
+worst spine cut               58.7%       61.3%
+============================  ==========  ==========
+
+Two shift-mode ends at FF still miss in top-15: the reference reset's
+release at its synchronizer (-4.7 ps) and a refill register's scan path on
+the core tree behind the reference gate (-1.2 ps). The reference reset is
+left out of the layout's reset timing, because there the reference clock
+also reaches the core's registers through the switch and the mean
+arrival no longer stands for the reference tree. Repairing hold in both
+modes after the tree would close both. A first try read the shift
+constraints as a second mode with scenes of their own in the same session
+as the functional ones, on top-15's global routes: the shift scenes showed
+-432 ps of hold at SS, against +16.4 ps in a session of their own, and the
+functional scenes -300 ps of setup against -199 ps. That repair was not
+used while the difference is not understood.
+
+top-16 bounded the tree builder's skew to 100 ps, to bring the top's
+registers nearer the plan's 120 ps of skew and the AXI inputs' capture
+registers nearer the forwarded clock. The builder reported 78 ps of skew in
+the tree of ``core_clk`` with 32 ps more expected from routing, much as
+without the bound, and the global route read -203.3 ps (TNS -28,068 ps) at
+SS and -6.6 ps of hold at FF, so the bound was dropped.
 
 Remaining placement misses
 --------------------------
@@ -192,8 +249,9 @@ synchronizer wrappers in place removed most of it.
 Not checked
 -----------
 
-Repair at global route is off at the top, so hold at FF is not repaired past
-the tree's step. Detailed routing, extraction and flat timing across the
-levels have not been run. Shift mode is not timed by the flow. The 4 um move
+Repair at global route is off at the top, so hold is not repaired past the
+tree's step, and hold repair sees the functional and layout constraints
+only. Detailed routing, extraction and flat timing across the levels have
+not been run. The 4 um move
 of the PLL, the 190 um spine and the engine outline depart from the plan's
 first floorplan and need its owner's review.

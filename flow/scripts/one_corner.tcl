@@ -38,7 +38,9 @@ if {$::env(CORNER_TASK) eq "report"} {
     report_checks -path_delay max -digits 1 > $out/setup_worst_$corner.txt
     report_checks -path_delay min -digits 1 > $out/hold_worst_$corner.txt
     report_clock_skew > $out/skew_$corner.txt
-    report_failing_paths -format tsv -slack_max 0 -file $out/failing_$corner.tsv
+    if {[info exists ::env(CORNER_HOOK)] && $::env(CORNER_HOOK) ne ""} {
+        source $::env(CORNER_HOOK)
+    }
     puts "corner $corner: setup [format %.1f $setup] ps, tns [format %.1f $tns] ps, hold [format %.1f $hold] ps"
 } else {
     set_clock_latency -source 0 [all_clocks]

@@ -76,7 +76,9 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold is padded 25 ps deep after the tree: with the global routes'
+# parasitics, ends padded 10 ps deep missed by up to 9 ps (top-14).
+export HOLD_SLACK_MARGIN = 25
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -23,8 +23,9 @@ proc size_of {block name} {
 
 # place a macro, snapped so that its pins lie on the routing tracks
 proc fix_macro {block name orientation x y} {
-    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     set inst [$block findInst $name]
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
     set scale [expr {double([$block getDbUnitsPerMicron])}]
     lassign [$inst getLocation] placed_x placed_y
@@ -39,6 +40,21 @@ fix_macro $block u_engine_2 R0 $edge_x $edge_y
 fix_macro $block u_engine_3 MY $east_x $edge_y
 fix_macro $block u_engine_0 MX $edge_x $north_y
 fix_macro $block u_engine_1 R180 $east_x $north_y
+
+# pull an east engine west by a track until the channel is no wider than set,
+# since snapping to the tracks can widen it by a few nm
+proc close_channel {block west east orientation x y channel} {
+    set scale [expr {double([$block getDbUnitsPerMicron])}]
+    for {set try 0} {$try < 4} {incr try} {
+        set gap [expr {([[[$block findInst $east] getBBox] xMin] - [[[$block findInst $west] getBBox] xMax]) / $scale}]
+        if {$gap <= $channel + 1e-6} { return }
+        set x [expr {$x - 0.048}]
+        fix_macro $block $east $orientation $x $y
+    }
+    error "the channel between $west and $east stays wider than $channel um"
+}
+close_channel $block u_engine_2 u_engine_3 MY $east_x $edge_y $channel
+close_channel $block u_engine_0 u_engine_1 R180 $east_x $north_y $channel
 
 # banks, pin edges toward the crossbar at the spine's center
 set spine_y [expr {$edge_y + $engine_height}]

@@ -35,11 +35,11 @@ commit 818ee0b, on which its sign-off run was made.
 | Engine match rate, workload | >= 990 permille | 1000 permille | engine bench, run test=workload |
 | Engine sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (record only) | engine-eco-1 (sign-off) |
 | Top cells at synthesis | <= 56,000 ceiling | 31,244 | top-synth (runs/top-place.rst) |
-| Top placed setup slack, SS | within 5% (-43 ps) | -200.7 ps; -336.4 ps when CI rebuilt it | top-place-10; CI run of 5b8afcc |
-| Top global route overflow | 0 | 0 | top-place-10 |
+| Top setup slack, SS | within 5% (-43 ps) at placement | -199.0 ps after global route; -336.4 ps at placement when CI rebuilt commit 5b8afcc | top-15; CI run |
+| Top global route overflow | 0 | 0, worst spine cut 61.3% of its tracks | top-15 |
 | Match rate over four engines | >= 990 permille | 1000 permille | top bench, run test=workload |
 | Crossbar read latency, worst pair | <= 7 cycles | 5 cycles | top bench, run test=latency |
-| Clock insertion and skew from CLKOUT | <= 650 ps, <= 120 ps | 564 ps and 143 ps (estimate on global routes) | flat timing preview |
+| Clock insertion and skew from CLKOUT | <= 650 ps, <= 120 ps | up to 676 ps, skew over 120 ps (global routes) | top-15 |
 | SLVT share | <= 32% | 0% at both levels | check-slvt on placed layouts |
 | Coverage, lines and branches | >= 90% | engine 100% and 99.2%, top 98.9% and 97.8% | sign-off coverage |
 | Mutants caught, all and control | 26 of 30, 14 of 20 | engine 30 and 20, top 30 and 19 | sign-off mutants |
@@ -51,13 +51,13 @@ and the design review's tests for DR-1 to DR-8 and R2-1 and R2-3.
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
 
-- the top's setup at placement (-200.7 to -336.4 ps, AXI inputs into the refill engine
-  and register paths into the engines), its clock tree against the 650 ps and
+- the top's setup (-199.0 ps after global route in top-15; mostly axi_wready
+  into the refill engine's wide enables, about 330 ps of logic after a 300 ps
+  budget, and register paths into the engines), its clock tree against the 650 ps and
   120 ps caps (DR-12), detailed routing, GDS and a whole sign-off run, and with
   them the PLL keep-out over wires and the PLL pin IR drop (R2-2);
 - flat timing across both levels on routed parasitics;
 - the engine's `record` row, until a frozen layout is recorded;
-- the east engines' channel of 12.008 um against 12 um;
 - the spine track count of the specification, derived for 120 um, has not been
   redone for the 190 um spine that global route needed (DR-9).
 
