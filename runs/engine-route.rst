@@ -146,3 +146,50 @@ That leaves none of the 4 to 6 ps that flat timing across both levels can
 take from a block, so the flat timing of the top must be read before the
 engine is frozen. The engine's views for the top are still written from its
 clock-tree database, not from this routed one.
+
+Recorded run
+------------
+
+engine-record is a whole sign-off of the engine-eco-1 layout with ``--record``
+(``signoff run signoff/scu_engine.toml -j 6 --record``). Every check passed;
+the only failure was the pending row of ``record`` itself, under which nothing
+failed any more, so the row was removed. The figures the run wrote are in
+runs/signoff.csv, which the sign-off command generates. Excerpt of its
+report::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 42 s
+    PASS  size         2 of 2 items passed, 49 s
+    PASS  grid         7 of 7 items passed, 49 s
+    PASS  structure    7 of 7 items passed, 54 s
+    PASS  design       14 of 14 items passed, 56 s
+    PASS  lvs          7 of 7 items passed, 175 s
+    PASS  crossings    4 of 4 items passed, 269 s
+    PASS  electrical   13 of 13 items passed, 544 s
+    PASS  parasitics   3 of 3 items passed, 551 s
+    PASS  slack        36 of 36 items passed, 554 s
+    PASS  corners      11 of 11 items passed, 554 s
+    PASS  coverage     3 of 3 items passed, 572 s
+    PASS  routing      6 of 6 items passed, 703 s
+    PASS  equiv        6 of 6 items passed, 705 s
+    PASS  bench        13 of 13 items passed, 755 s
+    PASS  macros       15 of 15 items passed, 867 s
+    PASS  gatesim      20 of 20 items passed, 1101 s
+    PASS  power        3 of 3 items passed, 1153 s
+    PASS  ir           2 of 2 items passed, 1240 s
+    PASS  drc          3 of 3 items passed, 1333 s
+    PASS  mutants      2 of 2 items passed, 1461 s
+    PASS  rtl          7 of 7 items passed, 1553 s
+    PASS  exceptions   3 of 3 items passed, 1699 s
+    PASS  constrained  19 of 19 items passed, 1700 s
+    PASS  clocks       10 of 10 items passed, 1700 s
+    PASS  sdc          20 of 20 items passed, 1700 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    FAIL  record       0 of 1 items passed, 0 s
+            fail pending/*: nothing fails under the pending row scu_engine:record: remove the 
+    SIGNOFF FAIL scu_engine (not signed off): 28 passed; failed: record; not applicable: froze

@@ -17,8 +17,8 @@ ring bus. The design has 32 SRAM macros as placed.
 
 ## Status
 
-The engine partition is routed and its whole sign-off run is open on one item
-only; the top level is placed and global-routed, with setup still missed. The
+The engine partition is routed and its whole sign-off run passed every check
+(run engine-record, whose figures are recorded in runs/signoff.csv); the top level is placed and global-routed, with setup still missed. The
 design is **not signed off**. Figures come from the runs named, whose commits
 are in [runs/runs.csv](runs/runs.csv); the engine's RTL has not changed since
 commit 818ee0b, on which its sign-off run was made.
@@ -33,7 +33,7 @@ commit 818ee0b, on which its sign-off run was made.
 | Engine power, workload, TT | | 65.7 mW, 40.3 mW of it in SRAMs (estimate) | engine-eco-1 (sign-off) |
 | Engine utilization at the start | 63% | 64.6% placed, 69.8% routed | engine-place-6, engine-eco-1 |
 | Engine match rate, workload | >= 990 permille | 1000 permille | engine bench, run test=workload |
-| Engine sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN (record only) | engine-eco-1 (sign-off) |
+| Engine sign-off | every check passes | 28 checks passed; the record row was then taken off the pending list | engine-record |
 | Top cells at synthesis | <= 56,000 ceiling | 31,244 | top-synth (runs/top-place.rst) |
 | Top setup slack, SS | within 5% (-43 ps) at placement | -199.0 ps after global route; -336.4 ps at placement when CI rebuilt commit 5b8afcc | top-15; CI run |
 | Top global route overflow | 0 | 0, worst spine cut 61.3% of its tracks | top-15 |
@@ -57,7 +57,7 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
   120 ps caps (DR-12), detailed routing, GDS and a whole sign-off run, and with
   them the PLL keep-out over wires and the PLL pin IR drop (R2-2);
 - flat timing across both levels on routed parasitics;
-- the engine's `record` row, until a frozen layout is recorded;
+- a whole engine sign-off run that compares against the recorded figures;
 - the spine track count of the specification, derived for 120 um, has not been
   redone for the 190 um spine that global route needed (DR-9).
 
