@@ -32,7 +32,6 @@ $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb flow/scripts/final_
 $(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb
 
 # port buffer ECO on the routed database, finished as a flow variant of its own
-ENGINE_ECO = $(ENGINE)/results/asap7/scu_engine/eco
 ENGINE_ECO_REPORTS = $(ENGINE)/reports/asap7/scu_engine/eco
 $(ENGINE_ECO)/6_1_fill.odb: $(ENGINE_RESULTS)/6_final.odb flow/scripts/route_eco.tcl
 	@mkdir -p $(ENGINE_ECO) $(ENGINE_ECO_REPORTS)
@@ -79,3 +78,72 @@ signoff-engine: final-engine
 
 signoff-engine-timing: final-engine
 	signoff run signoff/scu_engine.toml -j 4 --only slack,electrical --out $(ENGINE_SIGNOFF_OUT)
+
+# ---------------------------------------------------------------------------
+# top level routing, finish and sign-off, on the routed engine
+
+TOP_LOGS = $(TOP)/logs/asap7/scu/base
+TOP_REPORTS = $(TOP)/reports/asap7/scu/base
+TOP_FINAL_DEF = $(TOP)/final.def
+TOP_FINAL_GDS = $(TOP)/final.gds
+TOP_SIGNOFF_OUT ?= $(SCU_ROOT)/build/signoff/scu
+TOP_PICTURE = $(SCU_ROOT)/doc/images/scu.png
+TOP_PERIOD_PS = 851
+
+# detailed route and fill cells
+# The congestion report sums an edge's capacity over the layers of its
+# direction, so the gate takes the 25% reserve of most layers. On an edge
+# whose wires run mostly on M4 and M6, which keep 15%, it can pass a few
+# wires too many; detailed routing then shows them as violations.
+TOP_LAYER_RESERVE = 0.25
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb flow/scu/config.mk flow/scripts/route_gate.py
+	$(call one_corner,scu,WC,$(TOP)/timing/5_1_grt,$<,1,report,scu_func.sdc)
+	$(PYTHON) flow/scripts/route_gate.py $(TOP_LOGS)/5_1_grt.log $(TOP_PERIOD_PS) $(TOP_LAYER_RESERVE) \
+	    $(TOP)/timing/5_1_grt/summary_WC.txt
+	$(call orfs,scu) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	@grep -h "Total wire length\|violations" $(TOP_LOGS)/5_2_route.log | tail -3
+
+# final report with extraction, then the GDS with the engine's merged in
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(ENGINE_FINAL_GDS) flow/scripts/final_corners.tcl
+	$(call orfs,scu) do-finish
+	$(call orfs,scu) do-gds
+	@cat $(TOP_REPORTS)/6_final_corners.txt
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
+
+$(TOP_FINAL_DEF): $(TOP_RESULTS)/6_final.odb
+	DB=$< DEF=$@ $(LAYOUT_EXE) -exit flow/scripts/write_def.tcl > $(TOP)/final_def.log 2>&1
+
+$(TOP_FINAL_GDS): $(TOP_RESULTS)/6_final.gds
+	cp $< $@
+
+# layout picture of the routed top
+$(TOP_PICTURE): $(TOP_FINAL_DEF) flow/scripts/final_picture.tcl
+	@mkdir -p $(dir $@) $(BACKEND)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=640 \
+	PICTURE_LEFS="$(ASAP7)/lef/asap7_tech_1x_201209.lef $(ASAP7)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(ASAP7)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7)/lef/fakeram7_256x256.lef \
+	    $(ENGINE_VIEWS)/scu_engine.lef $(SCU_ROOT)/views/pll/analog_pll.lef" \
+	openroad -no_splash -exit flow/scripts/final_picture.tcl > $(BACKEND)/picture_top.log 2>&1
+	@ls -l $@
+
+.PHONY: route-top finish-top final-top picture-top signoff-top signoff-top-timing
+route-top: $(TOP_RESULTS)/5_route.odb
+finish-top: $(TOP_RESULTS)/6_final.odb
+final-top: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS)
+picture-top: $(TOP_PICTURE)
+
+# whole sign-off of the top, and the slack and electrical checks alone
+signoff-top: final-top final-engine
+	signoff run signoff/scu.toml -j 4 --out $(TOP_SIGNOFF_OUT)
+
+signoff-top-timing: final-top final-engine
+	signoff run signoff/scu.toml -j 4 --only slack,electrical --out $(TOP_SIGNOFF_OUT)
+
+# timing of the routed top on its extracted parasitics, in both modes
+.PHONY: timing-top-final
+timing-top-final: $(TOP_RESULTS)/6_final.odb $(ENGINE_SHIFT_VIEWS)/scu_engine_ss.lib
+	CORNER_SPEF=$(TOP_RESULTS)/6_final.spef $(call one_corner,scu,WC,$(TOP)/timing/6_final,$<,1,report,scu_func.sdc)
+	CORNER_SPEF=$(TOP_RESULTS)/6_final.spef $(call one_corner,scu,BC,$(TOP)/timing/6_final,$<,1,report,scu_func.sdc)
+	CORNER_SPEF=$(TOP_RESULTS)/6_final.spef $(call one_corner,scu,WC,$(TOP)/timing/6_final_shift,$<,1,report,scu_shift.sdc,$(ENGINE_SHIFT_VIEWS))
+	CORNER_SPEF=$(TOP_RESULTS)/6_final.spef $(call one_corner,scu,BC,$(TOP)/timing/6_final_shift,$<,1,report,scu_shift.sdc,$(ENGINE_SHIFT_VIEWS))

@@ -135,15 +135,20 @@ timing-engine-shift: $(ENGINE_RESULTS)/5_1_grt.odb
 	$(call one_corner,scu_engine,WC,$(ENGINE)/timing/5_1_grt_shift,$<,1,report,scu_engine_shift.sdc)
 	$(call one_corner,scu_engine,BC,$(ENGINE)/timing/5_1_grt_shift,$<,1,report,scu_engine_shift.sdc)
 
-# engine views for the top: Liberty from the placed engine with its clock
-# tree, one corner a session, and the LEF abstract. The functional
-# constraints hold scan_en low.
+# engine views for the top: Liberty from the routed engine after its ECO,
+# timed on its extracted parasitics, one corner a session, and the LEF
+# abstract. The functional constraints hold scan_en low.
+ENGINE_ECO = $(ENGINE)/results/asap7/scu_engine/eco
+ENGINE_ROUTED = $(ENGINE_ECO)/6_final.odb
+ENGINE_ROUTED_SPEF = $(ENGINE_ECO)/6_final.spef
 ENGINE_VIEWS = $(ENGINE)/views
-$(ENGINE_VIEWS)/scu_engine_ss.lib: $(ENGINE_RESULTS)/4_cts.odb
-	CORNER_LIBRARY=scu_engine_ss CORNER_LEF=$(ENGINE_VIEWS)/scu_engine.lef \
+$(ENGINE_VIEWS)/scu_engine_ss.lib: $(ENGINE_ROUTED)
+	CORNER_LIBRARY=scu_engine_ss CORNER_LEF=$(ENGINE_VIEWS)/scu_engine.lef CORNER_SPEF=$(ENGINE_ROUTED_SPEF) \
 	$(call one_corner,scu_engine,WC,$(ENGINE_VIEWS),$<,1,views,scu_engine_func.sdc)
-	CORNER_LIBRARY=scu_engine_tt $(call one_corner,scu_engine,TC,$(ENGINE_VIEWS),$<,1,views,scu_engine_func.sdc)
-	CORNER_LIBRARY=scu_engine_ff $(call one_corner,scu_engine,BC,$(ENGINE_VIEWS),$<,1,views,scu_engine_func.sdc)
+	CORNER_LIBRARY=scu_engine_tt CORNER_SPEF=$(ENGINE_ROUTED_SPEF) \
+	$(call one_corner,scu_engine,TC,$(ENGINE_VIEWS),$<,1,views,scu_engine_func.sdc)
+	CORNER_LIBRARY=scu_engine_ff CORNER_SPEF=$(ENGINE_ROUTED_SPEF) \
+	$(call one_corner,scu_engine,BC,$(ENGINE_VIEWS),$<,1,views,scu_engine_func.sdc)
 
 $(ENGINE_VIEWS)/scu_engine.lef $(ENGINE_VIEWS)/scu_engine_tt.lib $(ENGINE_VIEWS)/scu_engine_ff.lib: $(ENGINE_VIEWS)/scu_engine_ss.lib
 
@@ -151,9 +156,11 @@ views-engine: $(ENGINE_VIEWS)/scu_engine_ss.lib
 
 # engine views in test mode, for the top's shift timing
 ENGINE_SHIFT_VIEWS = $(ENGINE)/views_shift
-$(ENGINE_SHIFT_VIEWS)/scu_engine_ss.lib: $(ENGINE_RESULTS)/4_cts.odb
-	CORNER_LIBRARY=scu_engine_ss $(call one_corner,scu_engine,WC,$(ENGINE_SHIFT_VIEWS),$<,1,views,scu_engine_shift.sdc)
-	CORNER_LIBRARY=scu_engine_ff $(call one_corner,scu_engine,BC,$(ENGINE_SHIFT_VIEWS),$<,1,views,scu_engine_shift.sdc)
+$(ENGINE_SHIFT_VIEWS)/scu_engine_ss.lib: $(ENGINE_ROUTED)
+	CORNER_LIBRARY=scu_engine_ss CORNER_SPEF=$(ENGINE_ROUTED_SPEF) \
+	$(call one_corner,scu_engine,WC,$(ENGINE_SHIFT_VIEWS),$<,1,views,scu_engine_shift.sdc)
+	CORNER_LIBRARY=scu_engine_ff CORNER_SPEF=$(ENGINE_ROUTED_SPEF) \
+	$(call one_corner,scu_engine,BC,$(ENGINE_SHIFT_VIEWS),$<,1,views,scu_engine_shift.sdc)
 
 # ---------------------------------------------------------------------------
 # top level, on the engine's views

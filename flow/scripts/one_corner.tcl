@@ -12,8 +12,11 @@ read_db $::env(CORNER_DB)
 foreach lib $::env(CORNER_LIBS) { read_liberty $lib }
 source $::env(PLATFORM_DIR)/setRC.tcl
 
-# wires from the placement, or from the global routes where they exist
-if {[catch { estimate_parasitics -global_routing }]} {
+# wires from extraction where given, else from the global routes or the
+# placement
+if {[info exists ::env(CORNER_SPEF)] && $::env(CORNER_SPEF) ne ""} {
+    read_spef $::env(CORNER_SPEF)
+} elseif {[catch { estimate_parasitics -global_routing }]} {
     puts "no global routes: wires estimated from the placement"
     estimate_parasitics -placement
 }

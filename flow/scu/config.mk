@@ -24,7 +24,10 @@ export TC_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256
     $(ENGINE_VIEWS)/scu_engine_tt.lib $(PLL_VIEWS)/analog_pll_tt.lib
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
     $(ENGINE_VIEWS)/scu_engine_ff.lib $(PLL_VIEWS)/analog_pll_ff.lib
-export GDS_ALLOW_EMPTY = fakeram.*|scu_engine|analog_pll
+# The engine's routed GDS is merged into the top's. The banks and the PLL
+# have no layout here, only their abstracts.
+export ADDITIONAL_GDS = $(SCU_BUILD)/scu_engine/final.gds
+export GDS_ALLOW_EMPTY = fakeram.*|analog_pll
 
 # floorplan
 # The engines stand 2x2 around a 190 um spine, with 12 um between the engine
@@ -73,7 +76,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
 
 # clock tree and repair
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# The tree is bounded in skew, the engines' own trees counted from their
+# views. Unbounded, it spread the top's registers over 200 ps (top-15),
+# against a limit of 120 ps across all sinks. The tree builder reaches about
+# 50 ps at its tightest, so the bound is set below that.
+export CTS_ARGS = -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L} -max_skew 35
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 # Hold is padded 25 ps deep after the tree: with the global routes'
@@ -91,3 +98,18 @@ export FASTROUTE_TCL = $(FLOW_DIR)/scu/fastroute.tcl
 # buffered some 30,000 nets into and over the engines and banks, and the
 # routes that followed overflowed (runs/top-place.rst).
 export SKIP_INCREMENTAL_REPAIR = 1
+
+# ---------------------------------------------------------------------------
+# Detailed route, fill and final report (flow/backend.mk)
+
+# detailed route
+# The kit has no antenna rules, so the router's antenna loop stays off.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# metal fill
+# The platform gives ASAP7 no fill rules, so no metal fill is drawn.
+export USE_FILL = 0
+
+# final report, with the extracted parasitics read into each corner
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/final_corners.tcl
