@@ -35,3 +35,4 @@ top-place-14,scu,global route,-191.2,-26853.5,-3.6,0,,6509,45485,a1a579c+
 top-place-15,scu,global route,-199.0,-20629.2,1.3,0,,6851,50331,5b8afcc+
 top-place-16,scu,global route,-203.3,-28068.0,-6.6,0,,,,5b8afcc+
 engine-record,scu_engine,sign-off (recorded),13.7,0.0,1.3,,0,10898,78393,a774ab5+
+engine-signoff-2,scu_engine,sign-off (recorded),18.6,0.0,2.2,,0,10770,77257,409024d+
