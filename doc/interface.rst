@@ -355,6 +355,15 @@ a read beat with an error response or a wrong ID is not written to the bank. ``D
 AXI has been accepted by its bank. ``START`` while ``BUSY``
 is ignored.
 
+The refill moves one line per cycle on R (reads) or W (writes) while the
+subordinate keeps ``axi_rvalid`` or ``axi_wready`` high, the bank accepts
+each line in turn and the bursts have two or more beats. A new address is
+sent on AR or AW only once the previous one has been accepted, and never in
+the cycle of that handshake, so addresses follow each other at most every
+second cycle. ``axi_rready`` and ``axi_bready`` never depend on
+``axi_rvalid`` or ``axi_bvalid`` in the same cycle, and ``axi_rready`` may be
+high in cycles that bring no beat.
+
 Concurrent requests
 -------------------
 

@@ -154,9 +154,87 @@ Top units
      - glitch-free core clock switch, reset synchronizers, clock gates,
        two-flop synchronizers
 
-One register access through a bridge costs about 11 core cycles, which is why
-commands travel as bank lines and the AHB port only starts lists and reads
-status.
+One register access through a bridge costs about 11 core cycles, and an
+engine register up to 15, which is why commands travel as bank lines and the
+AHB port only starts lists and reads status.
+
+Register path to the engines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register file sits east of the banks, up to 360 um of wire from the
+farthest engine's register port, which is more than the engine's port budget
+for ``csr_*`` leaves time for. The path to each engine therefore has one
+register stage halfway (``g_csr_stage`` in ``scu``), in both directions. The stage takes
+the request (valid, write, address and write data) and returns the engine's
+``csr_rvalid``, ``csr_rdata`` and ``csr_done`` and an accept flag, which is
+high for one cycle after a cycle in which the stage's valid and the engine's
+``csr_ready`` were both high.
+
+The register file sends each request as a one-cycle valid to the stage, and
+the stage holds it until the engine accepts it. An engine whose ``rst_n`` is
+low is therefore asked again in every cycle, and the register file waits for
+the accept flag as long as that takes. A write is answered when the flag
+arrives. A read is answered one cycle later from the returned ``csr_rvalid``
+and ``csr_rdata``, and with ERROR if ``csr_rvalid`` is low then. The table
+gives the core cycles from the bridge's request to the register file's
+answer when the engine accepts at once. The bridge's crossing adds about
+10 core cycles to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Access
+     - Core cycles
+   * - top register, read or write
+     - 1
+   * - engine register write
+     - 4
+   * - engine register read, ``SCU_ID``
+     - 5
+
+``csr_done`` passes the stage and enters ``IRQ_STATUS`` one edge later, so
+an engine's done bit in ``IRQ_STATUS`` is set at the second edge after its
+``csr_done`` pulse.
+
+AXI port registers
+~~~~~~~~~~~~~~~~~~
+
+The AXI pins lie on the north edge, 110 um or more from the refill engine in
+the spine's north band, and the AXI input budget leaves little of the cycle
+for that wire. Every AXI input therefore enters a flop directly or through at
+most two levels of logic, and reaches only a few flops:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Input
+     - Flops it reaches
+   * - ``axi_rdata``, ``axi_rresp``, ``axi_rid``, ``axi_rlast``,
+       ``axi_bresp``, ``axi_bid``
+     - one capture flop per bit, loaded in every cycle
+   * - ``axi_rvalid``, ``axi_bvalid``
+     - a registered beat flag each, ANDed with the registered READY
+   * - ``axi_arready``, ``axi_awready``
+     - the VALID register of its own channel
+   * - ``axi_wready``
+     - the write queue's read pointer, count and VALID register
+
+The refill engine sends a new AR or AW address only while no address is
+pending, so READY clears VALID and nothing else. The next burst's size
+(up to 16 beats, cut at the 512-byte boundary) is registered a cycle ahead,
+with a flag that marks it stale for the cycle after the count or address
+moves. ``axi_rready`` is computed one cycle ahead from the line buffer's
+free space, counting a beat as arriving in every cycle in which
+``axi_rready`` is high, so it never depends on this cycle's ``axi_rvalid``.
+Write beats leave through a two-entry queue. A beat enters it only when an
+entry is free at the start of the cycle, and ``axi_wdata``, ``axi_wlast`` and
+``axi_wvalid`` come from the entry at its read pointer.
+
+None of this costs line rate. R and W each still move one line per cycle
+(*Interfaces and registers*, section "Refill"), because a burst of two or
+more beats hides the cycle between two addresses.
 
 Clocks, resets and modes
 ------------------------

@@ -743,6 +743,7 @@ module scu_tb;
   task automatic test_contention();
     int bank;
     int first;
+    int command_line;
     logic [31:0] status;
 
     bank = random_range(0, 3);
@@ -792,7 +793,76 @@ module scu_tb;
     if (status !== 32'h2)
       fail($sformatf("REFILL_STATUS %h after the contended copy in", status));
     finish_jobs("contention, round two");
+
+    // round three: the refill writes the bank while four long LOADs read it,
+    // so its line buffer fills and RREADY must hold the beats back
+    command_line = ((bank + 2) % 4) * 256 + 200;
+    for (int engine = 0; engine < 4; engine++) begin
+      u_memory.lines[1536 + engine] = load_command(4, 256, first, 0);
+      bank_expected[command_line + engine] = u_memory.lines[1536 + engine];
+    end
+    refill(0, 64'd1536 * 32, command_line, 4);
+    for (int line = 0; line < 64; line++) begin
+      u_memory.lines[1024 + line] = random_line();
+      bank_expected[first + 64 + line] = u_memory.lines[1024 + line];
+    end
+    for (int engine = 0; engine < 4; engine++) begin
+      registers.write(engine_register(engine, LIST_ADDR), command_line + engine);
+      registers.write(engine_register(engine, LIST_LEN), 1);
+    end
+    for (int engine = 0; engine < 4; engine++)
+      registers.write(engine_register(engine, ENGINE_CTRL), 32'h1);
+    refill_start(0, 64'd1024 * 32, first + 64, 64);
+    refill_wait(status);
+    if (status !== 32'h2)
+      fail($sformatf("REFILL_STATUS %h after the copy in against four LOADs", status));
+    for (int engine = 0; engine < 4; engine++) begin
+      engine_wait(engine, status);
+      if (status !== 32'h0000_0102)
+        fail($sformatf("contention, round three: engine %0d STATUS %h after one LOAD", engine, status));
+    end
+    note("contention, round three: copy in against four LOADs done");
     compare_banks("contention");
+  endtask
+
+  // Time one refill of whole 16-beat bursts against a subordinate that never
+  // stalls. R or W must carry a line in every cycle from its first beat to its last.
+  task automatic check_line_rate(bit direction, longint unsigned address, int bank_line, int count);
+    logic [31:0] status;
+    longint first;
+    longint last;
+    int beats;
+
+    u_memory.ready_percent = 100;
+    u_memory.valid_percent = 100;
+    u_memory.delay_max = 1;
+    first = -1;
+    last = -1;
+    beats = 0;
+    fork
+      forever begin
+        @(posedge axi_aclk);
+        if (direction ? (axi_wvalid && axi_wready) : (axi_rvalid && axi_rready)) begin
+          if (first < 0)
+            first = core_cycles;
+          last = core_cycles;
+          beats++;
+        end
+      end
+    join_none
+    refill_start(direction, address, bank_line, count);
+    refill_wait(status);
+    disable fork;
+    if (status !== 32'h2)
+      fail($sformatf("REFILL_STATUS %h after the timed %s", status, direction ? "copy out" : "copy in"));
+    note($sformatf("%s: %0d lines in %0d core cycles from the first beat to the last",
+                   direction ? "W" : "R", beats, last - first + 1));
+    if (beats != count || last - first + 1 != longint'(count))
+      fail($sformatf("%s moved %0d lines in %0d core cycles, expected %0d in as many", direction ? "W" : "R",
+                     beats, last - first + 1, count));
+    u_memory.ready_percent = 75;
+    u_memory.valid_percent = 75;
+    u_memory.delay_max = 8;
   endtask
 
   // test: refill in both directions and error responses
@@ -812,6 +882,11 @@ module scu_tb;
       bank_expected[line] = bank_image[line];
     end
     load_banks();
+
+    // line rate in both directions, bank 0 out and back unchanged
+    note("line rate");
+    check_line_rate(1, SPARE_ADDRESS, 0, 256);
+    check_line_rate(0, SPARE_ADDRESS, 0, 256);
 
     // Move the memory up the address space to test the high address bits.
     base = 64'h0000_A5C3_0000_0000;

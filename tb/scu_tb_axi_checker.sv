@@ -129,6 +129,16 @@ module scu_tb_axi_checker (
             else violation("ARVALID fell or AR payload changed before ARREADY");
       end
 
+      // no new address in the cycle after a handshake
+      if (!previous_in_reset) begin
+        if (previous_awvalid && previous_awready)
+          assert (!awvalid)
+            else violation("AWVALID high in the cycle after an AW handshake");
+        if (previous_arvalid && previous_arready)
+          assert (!arvalid)
+            else violation("ARVALID high in the cycle after an AR handshake");
+      end
+
       if (awvalid)
         check_address("AW", awaddr, awlen, awsize, awburst, awid);
       if (arvalid)

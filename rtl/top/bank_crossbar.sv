@@ -122,13 +122,14 @@ module bank_crossbar (
       end
     end
 
+    // Load the request register in every cycle, so that the grant reaches
+    // it only through the select and no enable waits on the arbitration.
+    // Its fields are read only while accepted_valid is high.
     always_ff @(posedge clk) begin
-      if (grant[b] != '0) begin
-        accepted_write[b] <= granted_write;
-        accepted_owner[b] <= grant[b];
-        accepted_line[b] <= granted_line;
-        accepted_wdata[b] <= granted_wdata;
-      end
+      accepted_write[b] <= granted_write;
+      accepted_owner[b] <= grant[b];
+      accepted_line[b] <= granted_line;
+      accepted_wdata[b] <= granted_wdata;
       sram_owner[b] <= accepted_owner[b];
       output_owner[b] <= sram_owner[b];
       if (sram_read[b]) begin

@@ -81,6 +81,8 @@ module refill_engine (
   logic                         write_address_valid;
   logic [42:0]                  address_line;
   logic [3:0]                   address_length;
+  logic [4:0]                   burst_beats;
+  logic                         burst_beats_valid;
 
   // line buffer
   logic [255:0]                 buffer_data [DEPTH];
@@ -110,10 +112,13 @@ module refill_engine (
   logic [3:0]                   response_id;
   logic                         response_ready;
 
-  // write data
-  logic                         wdata_valid;
-  logic [255:0]                 wdata_line;
-  logic                         wdata_last;
+  // write data queue at the port
+  logic [255:0]                 write_queue_data [2];
+  logic [1:0]                   write_queue_last;
+  logic                         write_queue_write_pointer;
+  logic                         write_queue_read_pointer;
+  logic [1:0]                   write_queue_count;
+  logic                         write_queue_valid;
   logic [3:0]                   beat;
   logic                         wdata_last_next;
   logic [3:0]                   length_queue [MAX_BURSTS];
@@ -123,8 +128,7 @@ module refill_engine (
 
   logic                         accepted;
   logic [4:0]                   to_boundary;
-  logic [4:0]                   burst_beats;
-  logic                         address_ready;
+  logic [4:0]                   beats_next;
   logic                         send_burst;
   logic                         burst_complete;
   logic                         buffer_empty;
@@ -140,6 +144,8 @@ module refill_engine (
   logic [COUNT_WIDTH-1:0]       count_next;
   logic [COUNT_WIDTH:0]         slots_used;
   logic                         load_wdata;
+  logic [1:0]                   queue_count_held;
+  logic [1:0]                   queue_count_taken;
   logic                         bad_read;
   logic                         bad_response;
   logic                         bad_event;
@@ -149,17 +155,26 @@ module refill_engine (
   assign accepted = start & ~busy_q;
 
   // Size the next burst to the count and the 512-byte boundary
+  // The size is registered a cycle ahead, so the 43-bit address add starts
+  // from a flop. It is stale for one cycle after the count or address moves.
   assign address_valid = read_address_valid | write_address_valid;
   assign to_boundary = 5'd16 - {1'b0, next_line[3:0]};
-  assign burst_beats = ({4'd0, to_boundary} > lines_to_send) ? lines_to_send[4:0] : to_boundary;
-  assign address_ready = write_out ? axi_awready : axi_arready;
-  assign send_burst = busy_q & (lines_to_send != 9'd0) & (~address_valid | address_ready) & (outstanding < BURST_COUNT_WIDTH'(MAX_BURSTS));
+  assign beats_next = ({4'd0, to_boundary} > lines_to_send) ? lines_to_send[4:0] : to_boundary;
+
+  always_ff @(posedge clk) begin
+    burst_beats <= beats_next;
+  end
+
+  // Send a burst only with no address pending, so that ARREADY and AWREADY
+  // reach nothing but their own VALID register.
+  assign send_burst = busy_q & burst_beats_valid & (lines_to_send != 9'd0) & ~address_valid & (outstanding < BURST_COUNT_WIDTH'(MAX_BURSTS));
   assign burst_complete = write_out ? response_valid : (read_valid & read_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lines_to_send <= '0;
       outstanding <= '0;
+      burst_beats_valid <= 1'b0;
       read_address_valid <= 1'b0;
       write_address_valid <= 1'b0;
     end
@@ -178,15 +193,9 @@ module refill_engine (
         outstanding <= outstanding - 1'b1;
       end
 
-      // Keep one VALID register per channel, for a short path to the port
-      if (send_burst) begin
-        read_address_valid <= ~write_out;
-        write_address_valid <= write_out;
-      end
-      else if (address_ready) begin
-        read_address_valid <= 1'b0;
-        write_address_valid <= 1'b0;
-      end
+      burst_beats_valid <= ~accepted & ~send_burst;
+      read_address_valid <= (send_burst & ~write_out) | (read_address_valid & ~axi_arready);
+      write_address_valid <= (send_burst & write_out) | (write_address_valid & ~axi_awready);
     end
   end
 
@@ -202,25 +211,20 @@ module refill_engine (
     end
   end
 
-  // Reset the burst length and WLAST so that no AXI control output is unknown
+  // Reset the burst length so that no AXI control output is unknown
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       address_length <= '0;
-      wdata_last <= 1'b0;
     end
-    else begin
-      if (send_burst) begin
-        address_length <= 4'(burst_beats - 5'd1);
-      end
-      if (load_wdata) begin
-        wdata_last <= wdata_last_next;
-      end
+    else if (send_burst) begin
+      address_length <= 4'(burst_beats - 5'd1);
     end
   end
 
   // Register the read data and write responses at the port
-  // Leave room for the beat that may arrive while this decision is in flight
-  assign read_ready = busy_q & ~write_out & ((count_next + COUNT_WIDTH'(axi_rvalid & axi_rready)) < COUNT_WIDTH'(DEPTH));
+  // RREADY counts a beat as arriving in every cycle in which it is high, so
+  // that it never waits for this cycle's RVALID.
+  assign read_ready = busy_q & ~write_out & ((count_next + COUNT_WIDTH'(axi_rready)) < COUNT_WIDTH'(DEPTH));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -237,17 +241,14 @@ module refill_engine (
     end
   end
 
+  // Capture the payloads in every cycle, so that VALID enables no flop
   always_ff @(posedge clk) begin
-    if (axi_rvalid & axi_rready) begin
-      read_data <= axi_rdata;
-      read_response <= axi_rresp;
-      read_id <= axi_rid;
-      read_last <= axi_rlast;
-    end
-    if (axi_bvalid & response_ready) begin
-      response_code <= axi_bresp;
-      response_id <= axi_bid;
-    end
+    read_data <= axi_rdata;
+    read_response <= axi_rresp;
+    read_id <= axi_rid;
+    read_last <= axi_rlast;
+    response_code <= axi_bresp;
+    response_id <= axi_bid;
   end
 
   // Judge responses; a bad read beat is kept as a skipped line
@@ -263,7 +264,7 @@ module refill_engine (
   assign skip_line = ~write_out & ~buffer_empty & head_skip;
   assign slots_used = (COUNT_WIDTH+1)'(buffer_count) + (COUNT_WIDTH+1)'(reads_in_flight) + (COUNT_WIDTH+1)'(request_valid);
   assign load_read = busy_q & write_out & (reads_left != 9'd0) & request_free & (slots_used < (COUNT_WIDTH+1)'(DEPTH));
-  assign load_wdata = write_out & ~buffer_empty & (length_count != '0) & (~wdata_valid | axi_wready);
+  assign load_wdata = write_out & ~buffer_empty & (length_count != '0) & (write_queue_count != 2'd2);
 
   assign push = write_out ? xbar_rsp_valid : read_valid;
   assign push_data = write_out ? xbar_rsp_rdata : read_data;
@@ -356,7 +357,6 @@ module refill_engine (
       length_read_pointer <= '0;
       length_count <= '0;
       beat <= '0;
-      wdata_valid <= 1'b0;
     end
     else begin
       if (send_burst & write_out) begin
@@ -369,10 +369,6 @@ module refill_engine (
 
       if (load_wdata) begin
         beat <= wdata_last_next ? 4'd0 : beat + 4'd1;
-        wdata_valid <= 1'b1;
-      end
-      else if (axi_wready) begin
-        wdata_valid <= 1'b0;
       end
     end
   end
@@ -381,13 +377,50 @@ module refill_engine (
     if (send_burst & write_out) begin
       length_queue[length_write_pointer] <= 4'(burst_beats - 5'd1);
     end
+  end
+
+  // Queue two write beats at the port
+  // A beat is queued only into a free entry, so WREADY moves nothing but the
+  // read pointer, the count and the VALID register, and only selects between
+  // next values that are ready before it arrives.
+  assign queue_count_held = write_queue_count + 2'(load_wdata);
+  assign queue_count_taken = queue_count_held - 2'(write_queue_valid);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_queue_write_pointer <= 1'b0;
+      write_queue_read_pointer <= 1'b0;
+      write_queue_count <= '0;
+      write_queue_valid <= 1'b0;
+    end
+    else begin
+      if (load_wdata) begin
+        write_queue_write_pointer <= ~write_queue_write_pointer;
+      end
+      write_queue_read_pointer <= axi_wready ? (write_queue_read_pointer ^ write_queue_valid) : write_queue_read_pointer;
+      write_queue_count <= axi_wready ? queue_count_taken : queue_count_held;
+      write_queue_valid <= axi_wready ? (queue_count_taken != 2'd0) : (queue_count_held != 2'd0);
+    end
+  end
+
+  // Reset WLAST so that no AXI control output is unknown
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_queue_last <= '0;
+    end
+    else if (load_wdata) begin
+      write_queue_last[write_queue_write_pointer] <= wdata_last_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (load_wdata) begin
-      wdata_line <= buffer_data[buffer_read_pointer];
+      write_queue_data[write_queue_write_pointer] <= buffer_data[buffer_read_pointer];
     end
   end
 
   // Finish once every burst and every bank access is over
-  assign finished = busy_q & (lines_to_send == 9'd0) & (outstanding == '0) & ~address_valid & (reads_left == 9'd0) & buffer_empty & ~request_valid & (reads_in_flight == '0) & ~read_valid & ~wdata_valid;
+  assign finished = busy_q & (lines_to_send == 9'd0) & (outstanding == '0) & ~address_valid & (reads_left == 9'd0) & buffer_empty & ~request_valid & (reads_in_flight == '0) & ~read_valid & ~write_queue_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -438,16 +471,16 @@ module refill_engine (
   // synchronous reset has reached the registers.
   assign axi_arvalid = read_address_valid & port_rst_n;
   assign axi_awvalid = write_address_valid & port_rst_n;
-  assign axi_wvalid = wdata_valid & port_rst_n;
+  assign axi_wvalid = write_queue_valid & port_rst_n;
 
   assign axi_awid = 4'd0;
   assign axi_awaddr = {address_line, 5'd0};
   assign axi_awlen = {4'd0, address_length};
   assign axi_awsize = 3'd5;
   assign axi_awburst = 2'b01;
-  assign axi_wdata = wdata_line;
+  assign axi_wdata = write_queue_data[write_queue_read_pointer];
   assign axi_wstrb = '1;
-  assign axi_wlast = wdata_last;
+  assign axi_wlast = write_queue_last[write_queue_read_pointer];
   assign axi_bready = response_ready;
   assign axi_arid = 4'd0;
   assign axi_araddr = {address_line, 5'd0};

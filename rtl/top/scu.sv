@@ -111,7 +111,15 @@ module scu (
   logic [31:0]         pll_regs_rdata;
   logic                irq_level;
 
-  // engine registers
+  // engine registers, at the register file and at the engines
+  logic [3:0]          regs_csr_valid;
+  logic [3:0]          regs_csr_accepted;
+  logic [3:0]          regs_csr_write;
+  logic [3:0][7:0]     regs_csr_addr;
+  logic [3:0][31:0]    regs_csr_wdata;
+  logic [3:0]          regs_csr_rvalid;
+  logic [3:0][31:0]    regs_csr_rdata;
+  logic [3:0]          regs_csr_done;
   logic [3:0]          csr_valid;
   logic [3:0]          csr_ready;
   logic [3:0]          csr_write;
@@ -337,14 +345,14 @@ module scu (
     .rsp_valid             (regs_done),
     .rsp_error             (regs_error),
     .rsp_rdata             (regs_rdata),
-    .csr_valid             (csr_valid),
-    .csr_ready             (csr_ready),
-    .csr_write             (csr_write),
-    .csr_addr              (csr_addr),
-    .csr_wdata             (csr_wdata),
-    .csr_rvalid            (csr_rvalid),
-    .csr_rdata             (csr_rdata),
-    .csr_done              (csr_done),
+    .csr_valid             (regs_csr_valid),
+    .csr_accepted          (regs_csr_accepted),
+    .csr_write             (regs_csr_write),
+    .csr_addr              (regs_csr_addr),
+    .csr_wdata             (regs_csr_wdata),
+    .csr_rvalid            (regs_csr_rvalid),
+    .csr_rdata             (regs_csr_rdata),
+    .csr_done              (regs_csr_done),
     .refill_start          (refill_start),
     .refill_direction      (refill_direction),
     .refill_line_address   (refill_line_address),
@@ -358,6 +366,34 @@ module scu (
     .refill_error_pulse    (refill_error_pulse),
     .irq_level             (irq_level)
   );
+
+  // Register the engine register path halfway to each engine
+  // A request stays valid here until its engine accepts it, so an engine in
+  // reset is asked again in every cycle. The request fields change only at
+  // the register file's next request, so they are taken in every cycle.
+  for (genvar n = 0; n < 4; n++) begin : g_csr_stage
+    always_ff @(posedge core_clk) begin
+      if (!core_reset_n) begin
+        csr_valid[n] <= 1'b0;
+        regs_csr_accepted[n] <= 1'b0;
+        regs_csr_rvalid[n] <= 1'b0;
+        regs_csr_done[n] <= 1'b0;
+      end
+      else begin
+        csr_valid[n] <= regs_csr_valid[n] | (csr_valid[n] & ~csr_ready[n]);
+        regs_csr_accepted[n] <= csr_valid[n] & csr_ready[n];
+        regs_csr_rvalid[n] <= csr_rvalid[n];
+        regs_csr_done[n] <= csr_done[n];
+      end
+    end
+
+    always_ff @(posedge core_clk) begin
+      csr_write[n] <= regs_csr_write[n];
+      csr_addr[n] <= regs_csr_addr[n];
+      csr_wdata[n] <= regs_csr_wdata[n];
+      regs_csr_rdata[n] <= csr_rdata[n];
+    end
+  end
 
   // Bring the interrupt level to the fabric clock
   sync_2ff u_irq_sync (

@@ -15,7 +15,7 @@ module scu_regs (
   output logic [31:0]      rsp_rdata,
 
   output logic [3:0]       csr_valid,
-  input  logic [3:0]       csr_ready,
+  input  logic [3:0]       csr_accepted,
   output logic [3:0]       csr_write,
   output logic [3:0][7:0]  csr_addr,
   output logic [3:0][31:0] csr_wdata,
@@ -52,7 +52,7 @@ module scu_regs (
 
   typedef enum logic [1:0] {
     IDLE,
-    ENGINE_REQUEST,
+    ENGINE_WAIT,
     ENGINE_READ
   } state_t;
 
@@ -66,7 +66,6 @@ module scu_regs (
   logic [8:0]  line_count;
   logic        start_q;
   logic        direction_q;
-  logic [3:0]  engine_done;
   logic        irq_level_q;
   logic [3:0]  csr_valid_q;
   logic [1:0]  engine;
@@ -141,16 +140,14 @@ module scu_regs (
   assign refill_count = line_count;
 
   // Collect interrupt sources, a new event winning over a clear
-  assign irq_set = {refill_error_pulse, refill_done_pulse, engine_done};
+  assign irq_set = {refill_error_pulse, refill_done_pulse, csr_done};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      engine_done <= '0;
       irq_status <= '0;
       irq_level_q <= 1'b0;
     end
     else begin
-      engine_done <= csr_done;
       if (register_write & (word == WORD_IRQ_STATUS)) begin
         irq_status <= (irq_status & ~req_wdata[5:0]) | irq_set;
       end
@@ -164,7 +161,10 @@ module scu_regs (
   assign irq_level = irq_level_q;
 
   // Forward engine window accesses
-  assign engine_accepted = |(csr_valid_q & csr_ready);
+  // The request leaves as a one-cycle pulse. The register stage in front of
+  // each engine holds it until the engine accepts, and the acceptance comes
+  // back registered two cycles after the pulse at the earliest.
+  assign engine_accepted = csr_accepted[engine];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -174,18 +174,18 @@ module scu_regs (
       id_read <= 1'b0;
     end
     else begin
+      csr_valid_q <= '0;
       unique case (state)
         IDLE: begin
           if (engine_request) begin
-            state <= ENGINE_REQUEST;
+            state <= ENGINE_WAIT;
             engine <= request_engine;
             id_read <= scu_id_read;
             csr_valid_q <= 4'b0001 << request_engine;
           end
         end
-        ENGINE_REQUEST: begin
+        ENGINE_WAIT: begin
           if (engine_accepted) begin
-            csr_valid_q <= '0;
             state <= csr_write[engine] ? IDLE : ENGINE_READ;
           end
         end
@@ -218,7 +218,7 @@ module scu_regs (
       rsp_error <= 1'b0;
     end
     else begin
-      rsp_valid <= (req_valid & ~engine_request) | ((state == ENGINE_REQUEST) & engine_accepted & csr_write[engine]) | (state == ENGINE_READ);
+      rsp_valid <= (req_valid & ~engine_request) | ((state == ENGINE_WAIT) & engine_accepted & csr_write[engine]) | (state == ENGINE_READ);
       rsp_error <= (state == ENGINE_READ) & ~csr_rvalid[engine];
     end
   end
