@@ -26,7 +26,10 @@ module bank_crossbar (
   logic [BANKS-1:0][REQUESTERS-1:0][REQUESTERS-1:0]  ahead;
   logic [BANKS-1:0][REQUESTERS-1:0]                  grant;
 
-  // request register at the bank
+  // request register: each requester's fields, and the grant of each bank
+  logic [REQUESTERS-1:0]            request_write;
+  logic [REQUESTERS-1:0][7:0]       request_line;
+  logic [REQUESTERS-1:0][255:0]     request_wdata;
   logic [BANKS-1:0]                 accepted_valid;
   logic [BANKS-1:0]                 accepted_write;
   logic [BANKS-1:0][REQUESTERS-1:0] accepted_owner;
@@ -69,11 +72,19 @@ module bank_crossbar (
     assign req_ready[r] = req_valid[r] & ((ahead[req_addr[r][9:8]][r] & same_bank) == '0);
   end
 
+  // Register every request as it stands, beside the grant, and select the
+  // granted one after the registers, so that the arbitration reaches only
+  // the grant flops and not the 256-bit select.
+  always_ff @(posedge clk) begin
+    request_write <= req_write;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      request_line[r] <= req_addr[r][7:0];
+      request_wdata[r] <= req_wdata[r];
+    end
+  end
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic [REQUESTERS-1:0] after_grant;
-    logic [7:0]            granted_line;
-    logic                  granted_write;
-    logic [255:0]          granted_wdata;
 
     for (genvar r = 0; r < REQUESTERS; r++) begin : g_grant
       assign grant[b][r] = req_ready[r] & (req_addr[r][9:8] == 2'(b));
@@ -96,40 +107,35 @@ module bank_crossbar (
       end
     end
 
-    // Select the granted request
-    always_comb begin
-      granted_line = '0;
-      granted_write = 1'b0;
-      granted_wdata = '0;
-      for (int r = 0; r < REQUESTERS; r++) begin
-        granted_line = granted_line | ({8{grant[b][r]}} & req_addr[r][7:0]);
-        granted_write = granted_write | (grant[b][r] & req_write[r]);
-        granted_wdata = granted_wdata | ({256{grant[b][r]}} & req_wdata[r]);
-      end
-    end
-
     // Step the bank pipeline
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        accepted_valid[b] <= 1'b0;
+        accepted_owner[b] <= '0;
         sram_read[b] <= 1'b0;
         output_valid[b] <= 1'b0;
       end
       else begin
-        accepted_valid[b] <= grant[b] != '0;
+        accepted_owner[b] <= grant[b];
         sram_read[b] <= accepted_valid[b] & ~accepted_write[b];
         output_valid[b] <= sram_read[b];
       end
     end
 
-    // Load the request register in every cycle, so that the grant reaches
-    // it only through the select and no enable waits on the arbitration.
-    // Its fields are read only while accepted_valid is high.
+    // Select the granted request from the request registers
+    always_comb begin
+      accepted_write[b] = 1'b0;
+      accepted_line[b] = '0;
+      accepted_wdata[b] = '0;
+      for (int r = 0; r < REQUESTERS; r++) begin
+        accepted_write[b] = accepted_write[b] | (accepted_owner[b][r] & request_write[r]);
+        accepted_line[b] = accepted_line[b] | ({8{accepted_owner[b][r]}} & request_line[r]);
+        accepted_wdata[b] = accepted_wdata[b] | ({256{accepted_owner[b][r]}} & request_wdata[r]);
+      end
+    end
+
+    assign accepted_valid[b] = accepted_owner[b] != '0;
+
     always_ff @(posedge clk) begin
-      accepted_write[b] <= granted_write;
-      accepted_owner[b] <= grant[b];
-      accepted_line[b] <= granted_line;
-      accepted_wdata[b] <= granted_wdata;
       sram_owner[b] <= accepted_owner[b];
       output_owner[b] <= sram_owner[b];
       if (sram_read[b]) begin

@@ -83,6 +83,7 @@ module refill_engine (
   logic [3:0]                   address_length;
   logic [4:0]                   burst_beats;
   logic                         burst_beats_valid;
+  logic                         burst_to_boundary;
 
   // line buffer
   logic [255:0]                 buffer_data [DEPTH];
@@ -155,14 +156,17 @@ module refill_engine (
   assign accepted = start & ~busy_q;
 
   // Size the next burst to the count and the 512-byte boundary
-  // The size is registered a cycle ahead, so the 43-bit address add starts
-  // from a flop. It is stale for one cycle after the count or address moves.
+  // The size is registered a cycle ahead, with whether the burst ends on the
+  // boundary, so that the next address is either the next 16-line block or a
+  // carry-free add in the low four bits. Both are stale for one cycle after
+  // the count or address moves.
   assign address_valid = read_address_valid | write_address_valid;
   assign to_boundary = 5'd16 - {1'b0, next_line[3:0]};
   assign beats_next = ({4'd0, to_boundary} > lines_to_send) ? lines_to_send[4:0] : to_boundary;
 
   always_ff @(posedge clk) begin
     burst_beats <= beats_next;
+    burst_to_boundary <= ({4'd0, to_boundary} <= lines_to_send);
   end
 
   // Send a burst only with no address pending, so that ARREADY and AWREADY
@@ -203,8 +207,11 @@ module refill_engine (
     if (accepted) begin
       next_line <= line_address;
     end
+    else if (send_burst & burst_to_boundary) begin
+      next_line <= {next_line[42:4] + 39'd1, 4'd0};
+    end
     else if (send_burst) begin
-      next_line <= next_line + 43'(burst_beats);
+      next_line <= {next_line[42:4], next_line[3:0] + burst_beats[3:0]};
     end
     if (send_burst) begin
       address_line <= next_line;

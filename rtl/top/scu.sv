@@ -128,6 +128,7 @@ module scu (
   logic [3:0]          csr_rvalid;
   logic [3:0][31:0]    csr_rdata;
   logic [3:0]          csr_done;
+  logic [3:0]          engine_reset_n;
 
   // refill control
   logic                refill_start;
@@ -371,23 +372,29 @@ module scu (
   // A request stays valid here until its engine accepts it, so an engine in
   // reset is asked again in every cycle. The request fields change only at
   // the register file's next request, so they are taken in every cycle.
+  // Each engine takes its reset through a register of its own beside it, one
+  // core cycle after the rest of the core domain, so that the reset reaches
+  // the four engines from four nearby flops. The response flags have no
+  // reset: the engine holds its outputs low while in reset, and the core
+  // reset lasts at least two cycles, so they are low when it ends.
   for (genvar n = 0; n < 4; n++) begin : g_csr_stage
+    always_ff @(posedge core_clk) begin
+      engine_reset_n[n] <= core_reset_n;
+    end
+
     always_ff @(posedge core_clk) begin
       if (!core_reset_n) begin
         csr_valid[n] <= 1'b0;
-        regs_csr_accepted[n] <= 1'b0;
-        regs_csr_rvalid[n] <= 1'b0;
-        regs_csr_done[n] <= 1'b0;
       end
       else begin
         csr_valid[n] <= regs_csr_valid[n] | (csr_valid[n] & ~csr_ready[n]);
-        regs_csr_accepted[n] <= csr_valid[n] & csr_ready[n];
-        regs_csr_rvalid[n] <= csr_rvalid[n];
-        regs_csr_done[n] <= csr_done[n];
       end
     end
 
     always_ff @(posedge core_clk) begin
+      regs_csr_accepted[n] <= csr_valid[n] & csr_ready[n];
+      regs_csr_rvalid[n] <= csr_rvalid[n];
+      regs_csr_done[n] <= csr_done[n];
       csr_write[n] <= regs_csr_write[n];
       csr_addr[n] <= regs_csr_addr[n];
       csr_wdata[n] <= regs_csr_wdata[n];
@@ -515,7 +522,7 @@ module scu (
 
   scu_engine u_engine_0 (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (engine_reset_n[0]),
     .csr_valid      (csr_valid[0]),
     .csr_ready      (csr_ready[0]),
     .csr_write      (csr_write[0]),
@@ -539,7 +546,7 @@ module scu (
 
   scu_engine u_engine_1 (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (engine_reset_n[1]),
     .csr_valid      (csr_valid[1]),
     .csr_ready      (csr_ready[1]),
     .csr_write      (csr_write[1]),
@@ -563,7 +570,7 @@ module scu (
 
   scu_engine u_engine_2 (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (engine_reset_n[2]),
     .csr_valid      (csr_valid[2]),
     .csr_ready      (csr_ready[2]),
     .csr_write      (csr_write[2]),
@@ -587,7 +594,7 @@ module scu (
 
   scu_engine u_engine_3 (
     .clk            (core_clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (engine_reset_n[3]),
     .csr_valid      (csr_valid[3]),
     .csr_ready      (csr_ready[3]),
     .csr_write      (csr_write[3]),
