@@ -8,6 +8,7 @@ LANES ?= 6
 
 include flow/flow.mk
 include flow/backend.mk
+include scripts/equivalence.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include scripts/pll.mk
@@ -16,7 +17,8 @@ include scripts/flat.mk
 CHECKS = build/checks
 
 .PHONY: all model cases check-cases function-engine function-top mutants-engine mutants-top ci help \
-    ci-function ci-engine ci-top layout-engine check-pll-top-placed
+    ci-function ci-engine ci-top layout-engine layout-top \
+    coverage-engine coverage-top flat-timing-ci check-pll-top-routed
 
 all: place-engine place-top
 
@@ -56,20 +58,37 @@ mutants-top:
 # Everything CI runs. A check fails CI unless signoff/pending lists its miss.
 ci: ci-function ci-engine ci-top
 
-ci-function: model check-cases selftest-checks selftest-pll function-engine function-top mutants-engine mutants-top
+ci-function: model check-cases selftest-checks selftest-pll function-engine function-top coverage-engine coverage-top \
+    mutants-engine mutants-top
 
 ci-engine: final-engine early-engine check-floorplan-engine check-slvt-engine timing-engine-place check-slack-engine \
-    xcheck-engine scan-shift-engine selftest-scan equivalence-engine layout-engine
+    xcheck-engine scan-shift-engine selftest-scan equivalence-engine equivalence-engine-routed layout-engine
 
-ci-top: grt-top early-top check-floorplan-top check-slvt-top timing-top-place check-slack-top xcheck-top scan-shift-top check-pll-top-placed
+ci-top: final-top early-top check-floorplan-top check-slvt-top timing-top-place check-slack-top xcheck-top scan-shift-top \
+    equivalence-top-routed layout-top flat-timing-ci check-pll-top-routed
 
-# layout checks of the routed engine under the sign-off command
+# layout checks of the routed levels under the sign-off command
 layout-engine: final-engine
 	signoff run signoff/scu_engine.toml --only placement,macros,grid,routing,slack,constrained,exceptions -j 4 \
 	    --out $(CHECKS)/layout-engine
 
-# The PLL check judges neither wires nor the drop before the top is routed and
-# signed off (exit 3); any other miss fails.
-check-pll-top-placed: place-top
-	$(PYTHON) scripts/check_pll.py $(CHECKS_FLOW)/scu/placed.def --lef $(PLL_ENGINE_LEF) --signoff-run none; status=$$?; \
-	if [ $$status -eq 3 ]; then echo "check_pll: wires and supply drop not judged, the top is not routed"; exit 0; fi; exit $$status
+layout-top: final-top final-engine
+	signoff run signoff/scu.toml --only placement,macros,grid,routing,slack,constrained,exceptions -j 4 \
+	    --out $(CHECKS)/layout-top
+
+# coverage of the benches, from the RTL freeze on
+coverage-engine:
+	signoff run signoff/scu_engine.toml --only coverage --out $(CHECKS)/coverage-engine
+
+coverage-top:
+	signoff run signoff/scu.toml --only coverage --out $(CHECKS)/coverage-top
+
+# flat timing on the netlists and parasitics of the layout runs above
+flat-timing-ci: layout-top layout-engine
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(CHECKS)/layout-top FLAT_ENGINE_RUN=$(CHECKS)/layout-engine \
+	    FLAT_OUT=$(CHECKS)/flat
+
+# PLL keep-out over the routed top's cells and wires, and the drop at its
+# supply pins from the top's layout run
+check-pll-top-routed: layout-top
+	$(PYTHON) scripts/check_pll.py $(CHECKS_FLOW)/scu/final.def --lef $(PLL_ENGINE_LEF) --signoff-run $(CHECKS)/layout-top

@@ -130,7 +130,7 @@ $(TOP_PICTURE): $(TOP_FINAL_DEF) flow/scripts/final_picture.tcl
 .PHONY: route-top finish-top final-top picture-top signoff-top signoff-top-timing
 route-top: $(TOP_RESULTS)/5_route.odb
 finish-top: $(TOP_RESULTS)/6_final.odb
-final-top: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS)
+final-top: $(TOP_FINAL_DEF) $(TOP_FINAL_GDS) final-engine
 picture-top: $(TOP_PICTURE)
 
 # whole sign-off of the top, and the slack and electrical checks alone

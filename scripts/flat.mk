@@ -33,11 +33,19 @@ flat_timing = $(PYTHON) $(SCU_ROOT)/scripts/flat_timing --timer "$(FLAT_TIMER)" 
 
 .PHONY: flat-timing flat-timing-engine selftest-flat
 
+# endpoints that no mode of the top times
+# HTRANS[0] is not read (BUSY is answered like IDLE), axi_aclk is the
+# forwarded clock and no data, and LOCK has no timing arc in the PLL's views
+# and enters its two-flop synchronizer asynchronously. The patterns are
+# glob patterns, so ? stands for each bracket.
+FLAT_UNTIMED = ahb_htrans?0? axi_aclk u_pll_control.u_lock_sync.first*/D
+
 # the top with the engine's netlist and parasitics in all four engines
 flat-timing:
 	@test -f $(FLAT_TOP_NETLIST) || { echo "flat-timing: no $(FLAT_TOP_NETLIST); the top has no routed sign-off run yet"; exit 2; }
 	$(flat_timing) --netlist $(FLAT_TOP_NETLIST) --spef $(FLAT_TOP_SPEF) \
-	    --block-netlist $(FLAT_ENGINE_NETLIST) --block-spef $(FLAT_ENGINE_SPEF) --out $(FLAT_OUT)/scu
+	    --block-netlist $(FLAT_ENGINE_NETLIST) --block-spef $(FLAT_ENGINE_SPEF) --out $(FLAT_OUT)/scu \
+	    --untimed-endpoints $(foreach endpoint,$(FLAT_UNTIMED),'$(endpoint)')
 
 # the engine alone, its clock measured from its clk port
 flat-timing-engine:
