@@ -65,7 +65,7 @@ ci-engine: final-engine early-engine check-floorplan-engine check-slvt-engine ti
     xcheck-engine scan-shift-engine selftest-scan equivalence-engine equivalence-engine-routed layout-engine
 
 ci-top: final-top early-top check-floorplan-top check-slvt-top timing-top-place check-slack-top xcheck-top scan-shift-top \
-    equivalence-top-routed layout-top flat-timing-ci check-pll-top-routed
+    spine-cuts-top equivalence-top-routed layout-top flat-timing-ci check-pll-top-routed
 
 # layout checks of the routed levels under the sign-off command
 layout-engine: final-engine

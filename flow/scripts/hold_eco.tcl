@@ -1,0 +1,88 @@
+# Hold ECO on a routed database
+
+# read the routed design at the fast corner with its extracted wires
+foreach lib $::env(ECO_LIBS) { read_liberty $lib }
+read_db $::env(ECO_DB)
+read_spef $::env(ECO_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set margin $::env(ECO_HOLD_MARGIN)
+
+# find scan inputs that miss hold by the margin
+# A scan input is read only in shift mode, so a delay in front of it leaves
+# the functional paths as they are.
+set short {}
+foreach pin [get_pins -hierarchical */SI] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF"} continue
+    if {$slack < $margin} { lappend short [list [get_full_name $pin] $slack] }
+}
+puts "eco: [llength $short] scan inputs under $margin ps of hold slack"
+foreach item $short { puts "eco:   [lindex $item 0] [format %.1f [lindex $item 1]] ps" }
+
+# take the fillers out and lock every placed cell, so that only the new
+# cells move
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+global_route -start_incremental
+
+# put a delay cell in front of each such scan input, beside its flop
+set touched {}
+set index 0
+foreach item $short {
+    set pin [get_pins [lindex $item 0]]
+    set db_pin [sta::sta_to_db_pin $pin]
+    lappend touched [[$db_pin getNet] getName]
+    lassign [[$db_pin getInst] getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_hold_delay_$index -net_name eco_hold_net_$index
+    lappend touched [[$db_pin getNet] getName]
+    incr index
+}
+
+# delay the clock of named sinks that the tree reaches earliest
+# The tree builder hangs a few sinks on early branches; a buffer in front of
+# such a clock pin brings it into the spread of the other sinks.
+foreach name $::env(ECO_CLOCK_DELAY_PINS) {
+    set pin [get_pins $name]
+    if {![llength $pin]} { error "eco: no clock pin $name" }
+    set db_pin [sta::sta_to_db_pin $pin]
+    lappend touched [[$db_pin getNet] getName]
+    lassign [[$db_pin getInst] getLocation] x y
+    insert_buffer -buffer_cell $::env(ECO_CLOCK_DELAY_CELL) -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name eco_clock_delay_$index -net_name eco_clock_net_$index
+    lappend touched [[$db_pin getNet] getName]
+    puts "eco: delayed the clock of $name"
+    incr index
+}
+
+# legalize the new cells, then release the other cells
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement
+
+# reroute the touched nets
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# fill the rows again and join the supplies
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(ECO_OUT)
+puts "eco: wrote $::env(ECO_OUT) with $index new cells"
