@@ -115,12 +115,20 @@ set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQN*]
 # for hold. Proof: flow/scripts/prove_scan_cut.tcl (make prove-scan-cut-top
 # and prove-scan-cut-engine) shows every scan enable held at 0 here and no
 # scan flop cell reading SI with SE at 0.
+# The cut names each clock's own scan inputs as endpoints. The same cut
+# written with -through over all scan inputs gave every timing tag a set of
+# some 9,000 pins, and the sign-off timer had not finished the top after 45
+# minutes.
 if {![info exists ::layout_constraints] || !$::layout_constraints} {
-    set scan_inputs [get_pins -quiet */SI]
     foreach clock {core_clk core_ref_clk fab_clk ref_clk} {
         # no flop reads SI with scan_en low
+        set scan_inputs {}
+        foreach flop [all_registers -clock $clock -edge_triggered] {
+            set pin [get_pins -quiet [get_full_name $flop]/SI]
+            if {[llength $pin]} { lappend scan_inputs $pin }
+        }
         if {[llength $scan_inputs]} {
-            set_false_path -from [get_clocks $clock] -through $scan_inputs -to [get_clocks $clock]
+            set_false_path -from [get_clocks $clock] -to $scan_inputs
         }
     }
     # no engine reads scan_in with scan_en low
