@@ -104,34 +104,15 @@ set_false_path -hold -from $reset_ports
 # clear.
 set_disable_timing -from RESETN -to QN [get_lib_cells */DFFASRHQN*]
 
-# scan inputs of the flops and the engines
-# The scan flop's function, (!D & !SE) | (!D & !SI) | (SE & !SI), is !D with
-# SE low, so with scan_en at 0 no flop reads SI and nothing inside an engine
-# captures scan_in. The kit's SI arcs and the engine's views ignore SE, so the
-# chains are cut here: within each clock at the flops, where the crossing
-# bounds stay between clocks, and at the engines' scan inputs, which lie
-# behind the clock switch but are block pins to the crossing checks. Shift
-# mode times them all. The layout keeps these paths, to pad the shift paths
-# for hold. Proof: flow/scripts/prove_scan_cut.tcl (make prove-scan-cut-top
-# and prove-scan-cut-engine) shows every scan enable held at 0 here and no
-# scan flop cell reading SI with SE at 0.
-# The cut names each clock's own scan inputs as endpoints. The same cut
-# written with -through over all scan inputs gave every timing tag a set of
-# some 9,000 pins, and the sign-off timer had not finished the top after 45
-# minutes.
+# scan inputs of the engines
+# With scan_en at 0 nothing inside an engine captures scan_in, but the
+# engine's views ignore scan_en, so the engines' scan inputs are cut here;
+# they lie behind the clock switch but are block pins to the crossing checks.
+# Shift mode times them. The scan flops' own SI pins stay timed in this mode,
+# as short paths within one clock; the layout pads them for hold. Proof that
+# nothing reads scan_in with scan_en low: flow/scripts/prove_scan_cut.tcl
+# (make prove-scan-cut-top and prove-scan-cut-engine).
 if {![info exists ::layout_constraints] || !$::layout_constraints} {
-    foreach clock {core_clk core_ref_clk fab_clk ref_clk} {
-        # no flop reads SI with scan_en low
-        set scan_inputs {}
-        foreach flop [all_registers -clock $clock -edge_triggered] {
-            set pin [get_pins -quiet [get_full_name $flop]/SI]
-            if {[llength $pin]} { lappend scan_inputs $pin }
-        }
-        if {[llength $scan_inputs]} {
-            set_false_path -from [get_clocks $clock] -to $scan_inputs
-        }
-    }
-    # no engine reads scan_in with scan_en low
     set_disable_timing [get_pins u_engine_*/scan_in*]
 }
 

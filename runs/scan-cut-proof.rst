@@ -1,8 +1,9 @@
 Proof of the functional scan cut
 ================================
 
-The top's functional constraints cut the paths from each clock to the SI
-pins of its own scan flops and disable the engines' ``scan_in`` pins. The cut is
+The top's functional constraints disable the engines' ``scan_in`` pins
+(they cut the paths into the scan flops' SI pins too until commit 6979cc5;
+those paths are now timed as they stand). The cut is
 proved on the placed netlists, with the scan flops in, by
 ``flow/scripts/prove_scan_cut.tcl``: every scan flop's SE and every engine's
 ``scan_en`` pin must be held at 0 by the level's functional constraints, and
