@@ -2,7 +2,7 @@ Proof of the functional scan cut
 ================================
 
 The top's functional constraints disable the engines' ``scan_in`` pins
-(they cut the paths into the scan flops' SI pins too until commit 6979cc5;
+(until commit bf828c5 they also cut the paths into the scan flops' SI pins;
 those paths are now timed as they stand). The cut is
 proved on the placed netlists, with the scan flops in, by
 ``flow/scripts/prove_scan_cut.tcl``: every scan flop's SE and every engine's
