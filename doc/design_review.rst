@@ -97,11 +97,14 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
      - A 98 um spine offers fewer horizontal tracks than the west-to-east
        wires need.
      - serious
-     - Crossbar at the spine centre between the bank pairs; the spine is
-       120 um, set by a track count with no vertical cut above 70%.
-     - The top floorplan and global route, with the track count per cut in
-       the specification. Open: global route has no overflow with a 190 um
-       spine, and the specification's count is for 120 um.
+     - Crossbar at the spine centre between the bank pairs. The spine is
+       190 um, so that no vertical cut in the top's global route uses more
+       than 70% of its horizontal tracks. At 140 um the cuts through the
+       crossbar reached 90%.
+     - ``make spine-cuts-top``, run in CI on the top's global route, fails on
+       any cut above 70%. At the global route of top-20 the worst cut uses
+       58.6% of its tracks (x 260 um). The planned count per cut is in the
+       *Specification*, section "Spine tracks".
    * - DR-10
      - Engine SRAM pin edges do not fit in single file along two edges.
      - moderate

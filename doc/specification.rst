@@ -316,7 +316,12 @@ no asynchronous reset, so all other flops take a synchronous reset from its
 domain's synchronizer. The engine's ``rst_n`` is synchronous to ``clk``. The
 core domain's synchronizer takes ``core_rst_n`` together with the reference
 domain's reset and the run signal of ``pll_control``, so the core stays in
-reset until the switch is on a good ``CLKOUT``.
+reset until the switch is on a good ``CLKOUT``. Each engine takes the core
+reset through a register of its own beside it (``g_csr_stage`` in ``scu``),
+one core cycle later than the rest of the core domain, since a single
+synchronizer output reached the four engines' ``rst_n`` pins too late. The
+register stage of the engine register path asks an engine again in every
+cycle while that engine is still in reset.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +575,9 @@ engine's input register. The limit is 7 cycles.
      - engine request register (launch)
      - engine, at its bank port
    * - 1
-     - request register at the bank, behind the arbiter
+     - request register: each requester's line, write flag and data, and
+       each bank's grant from the arbiter; the granted request is selected
+       after these registers and drives the bank's pins
      - crossbar, at the bank's pin edge
    * - 2
      - SRAM address sample
@@ -593,7 +600,7 @@ edges 2 and 3 the SRAM takes 218 ps, 240 ps with the 10% derate, which leaves
 the output register. That figure is an estimate, since it rests on the
 SRAM's typical view. The testbench of the top prints
 ``FIGURE read_latency_cycles N`` for the worst uncontended pair of bank and
-engine. The latency is not measured in a recorded run yet.
+engine, which is 5 in the bench's latency run.
 
 Rate
 ----
@@ -770,9 +777,11 @@ line.
 As laid out
 ~~~~~~~~~~~
 
-The layout runs changed three figures of the first floorplan. The table gives
-the figures of the current layout (top run top-place-10 and the engine's
-abstract of engine-route-2, see runs/).
+The layout changed three figures of the first floorplan, and the die follows
+from them. The table gives the layout of the top's runs top-20 and
+top-route-2 (run record *Top level: clock tree, routing and sign-off*), which
+are built on the engine abstract of engine-signoff-2 (run record *Engine
+detailed route and sign-off*).
 
 .. list-table::
    :header-rows: 1
@@ -788,9 +797,9 @@ abstract of engine-route-2, see runs/).
        taller spine.
    * - Spine height
      - 120 um
-     - 190 um. Global route of the top showed vertical cuts through the
-       crossbar using up to 90% of their horizontal tracks at 140 um; 190 um
-       keeps every cut within 70%.
+     - 190 um. At 140 um the global route of the top used up to 90% of the
+       horizontal tracks at cuts through the crossbar. At 190 um no cut is
+       above 70% (section *Spine tracks*).
    * - PLL height
      - 8 um above the spine's south edge (y 124 to 160)
      - 12 um above it (y 121 to 157 with the spine at y 109), with the
@@ -801,17 +810,14 @@ abstract of engine-route-2, see runs/).
      - 456 x 352 um (1.30:1)
      - 2 x 260 + 28 = 548 by 2 x 103 + 12 + 190 = 408 um (1.34:1)
 
-The spine track count below was derived for the first floorplan's 120 um and
-has not been redone for 190 um; the global route of the top is the measured
-figure.
-
 Spine tracks
 ------------
 
-The spine's height is set by a count of horizontal tracks, so that no vertical
-cut through it uses more than 70% of them (*Design review*, item DR-9). The
-horizontal signal layers of the top are M2, M4 and M6. From the kit's
-technology LEF:
+The spine's height is set so that no vertical cut through it uses more than
+70% of its horizontal tracks (*Design review*, item DR-9). The horizontal
+signal layers of the top are M2, M4 and M6. M7 also carries signals at the
+top, but it runs north to south, and M1 has no signal tracks, so neither adds
+to a cut. From the kit's technology LEF and the top's power grid:
 
 .. list-table::
    :header-rows: 1
@@ -828,26 +834,33 @@ technology LEF:
      - 48 nm
      - 20.8
    * - M6
-     - 64 nm, less 12 of every 84 tracks under the top's M6 straps (two
-       0.288 um straps every 5.4 um, as in the engine)
-     - 13.4
+     - 64 nm, less 9 of every 169 tracks under the top's M6 straps (one
+       0.288 um strap of each rail every 10.8 um)
+     - 14.8, and 15.6 over a bank, where the top draws no M6 straps
 
-The banks block M1 to M4 over y 134 to 218, so a cut through a bank has M2 and
-M4 only over the 36 um beside it, and M6 over the whole 120 um. The PLL keep-out
-blocks all signal layers over y 116 to 168.
+The banks block M1 to M4 over y 162 to 246, at x 158 to 236 and 312 to 390.
+A cut through a bank therefore has M2 and M4 only over the 106 um beside it,
+and M6 over the whole 190 um. The PLL keep-out blocks every signal layer over
+its 52 um of height, which leaves 138 um of tracks at a cut through it.
 
-The demand counts the wires that cross each cut, with the engine pins as the
-layout settings place them (bank port over the inner 53% of the spine edge):
+The demand counts the wires that must cross each cut. The engine pins are
+taken where the engine's abstract puts them. The 526 pins of the bank port
+lie between 148 and 252 um along the engine's 260 um spine edge, counted from
+its outer end, so 323 of each west engine's lie west of the cut at x 220, and
+313 of each east engine's lie east of the cut at x 330. The crossbar's request registers (one
+per requester, holding 256 data bits, an 8-bit line and the write flag) and
+the register stage on each engine's register path change no count, because
+each field still crosses a cut once.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 15 15 15 15
 
    * - Wires
-     - PLL (x 78)
-     - West inner bank (x 170)
-     - Centre (x 228)
-     - East inner bank (x 286)
+     - PLL (x 80)
+     - West inner bank (x 220)
+     - Centre (x 270)
+     - East inner bank (x 330)
    * - ring data and control
      - 528
      - 528
@@ -873,11 +886,11 @@ layout settings place them (bank port over the inner 53% of the spine edge):
      - 523
      -
      - 523
-   * - engine bank ports reaching the crossbar, 2 engines
+   * - engine bank-port pins beyond the cut, 2 engines
      -
-     - 584
+     - 646
      -
-     - 584
+     - 626
    * - AXI registers reaching the refill data path
      -
      - 96
@@ -910,26 +923,102 @@ layout settings place them (bank port over the inner 53% of the spine edge):
      - 60
    * - demand
      - 535
-     - 2,035
+     - 2,097
      - 3,215
-     - 2,046
+     - 2,088
    * - supply (M2 + M4 + M6)
-     - 3,839
-     - 3,158
-     - 6,775
-     - 3,158
+     - 7,976
+     - 7,437
+     - 10,982
+     - 7,437
    * - use
-     - 14%
-     - 64%
-     - 47%
-     - 65%
+     - 7%
+     - 28%
+     - 29%
+     - 28%
 
-The cuts through the banks bind. With the bank demand of about 2,050 wires,
-supply reaches 2,050 / 0.7 = 2,930 tracks at a spine height of 116 um, since
-each um above 84 adds 43.0 tracks on M2 and M4 and each um adds 13.4 on M6. The
-spine is 120 um. A 98 um spine, as first drawn before the design review, gives
-1,916 tracks at a bank cut, fewer than the demand itself. These counts are
-planned, and the first global route of the top has not been run yet.
+On this count the bank cuts would bind, and a spine of about 113 um would
+hold them at 70% (2,097 / 0.7 = 2,996 tracks).
+
+The global route of top-20 (commit 6981411) is the measured figure.
+``make spine-cuts-top`` reads it and counts, at a vertical cut every 10 um,
+the tracks of M2, M4 and M6 in the spine that no macro, blockage or supply
+wire closes, and the global route segments on those layers that cross the
+cut. It fails when a cut is above 70%, and CI runs it on the top's global
+route. The table gives the cuts of the count above and the cuts that bind:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 18 18 20
+
+   * - Cut x
+     - Where
+     - Tracks
+     - Routes
+     - Use
+   * - 80 um
+     - PLL keep-out
+     - 7,994
+     - 530
+     - 6.6%
+   * - 220 um
+     - west inner bank
+     - 7,469
+     - 3,017
+     - 40.4%
+   * - 230 um
+     - west inner bank
+     - 7,469
+     - 3,203
+     - 42.9%
+   * - 250 um
+     - between the inner banks
+     - 10,999
+     - 6,037
+     - 54.9%
+   * - 260 um
+     - between the inner banks
+     - 10,999
+     - 6,441
+     - 58.6%
+   * - 270 um
+     - between the inner banks
+     - 10,999
+     - 5,926
+     - 53.9%
+   * - 280 um
+     - between the inner banks
+     - 10,999
+     - 5,994
+     - 54.5%
+   * - 290 um
+     - between the inner banks
+     - 10,999
+     - 5,940
+     - 54.0%
+   * - 330 um
+     - east inner bank
+     - 7,469
+     - 2,862
+     - 38.3%
+   * - 340 um
+     - east inner bank
+     - 7,469
+     - 3,078
+     - 41.2%
+
+No cut is above 70%. The worst is x 260 um at 58.6%. The measured tracks are
+within 0.5% of the planned supply. The routes match the planned demand at the
+PLL, but are 1.4 times it at the bank cuts and 1.8 times at the centre. They
+include every net that crosses, also the nets among the cells that stand in
+the spine (the crossbar's registers and selects, the refill engine and their
+buffers), and a net counts once for each of its global route segments across
+the cut. The cuts that bind are therefore those between the inner banks, not
+the bank cuts, and the spine's height rests on the global route rather than
+on the planned count.
+
+On the same 190 um spine the worst cut was 58.8% in top-13 and 61.3% in
+top-15 (run record *Top floorplan, placement and global route*).
 
 Clock tree
 ----------

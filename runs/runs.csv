@@ -36,3 +36,9 @@ top-place-15,scu,global route,-199.0,-20629.2,1.3,0,,6851,50331,5b8afcc+
 top-place-16,scu,global route,-203.3,-28068.0,-6.6,0,,,,5b8afcc+
 engine-record,scu_engine,sign-off (recorded),13.7,0.0,1.3,,0,10898,78393,a774ab5+
 engine-signoff-2,scu_engine,sign-off (recorded),18.6,0.0,2.2,,0,10770,77257,409024d+
+top-17,scu,global route (trial RTL),-30.6,-478.6,3.7,0,,,,409024d+
+top-18,scu,global route (trial RTL),-5.4,-22.3,-19.5,0,,,,409024d+
+top-route-1,scu,detailed route (trial RTL),-34.7,-509.6,2.1,,,,,409024d+
+top-19,scu,global route,-71.5,-558.8,,0,,,,6f92f53
+top-20,scu,global route,-12.2,-15.8,1.9,0,,,31484,6981411
+top-route-2,scu,detailed route,20.1,0.0,1.5,,,,,6981411

@@ -80,10 +80,16 @@ The test command, which CI runs, is
 
 It runs the reference model's self-test, regenerates the test cases and
 compares them with `tests/cases`, the self-tests of the project's own checks,
-the lock, design and bench checks of both levels under `signoff`, the engine's
-mutants, and the layout flow of both levels through global route with the
-early sign-off and the project's floorplan, SLVT, slack, scan and reset checks.
-`make help` lists the other targets. Results go under `build/`.
+the lock, design, bench and coverage checks of both levels under `signoff`,
+the mutants of both benches, and the layout flow of both levels from RTL to
+GDS: synthesis, floorplan, placement, clock tree, routing and the ECO stage
+of each level. On the layouts it runs the early sign-off of each placed
+design, the project's floorplan, SLVT, slack, scan-shift, reset, spine-track
+and PLL checks, the proof of each routed netlist against the RTL, the layout,
+timing, power and IR checks of `signoff` on both routed levels, and the flat
+timing of the two levels together. The whole sign-off runs are not part of
+CI; `make signoff-engine` and `make signoff-top` run them. `make help` lists
+the other targets. Results go under `build/`.
 
 The project needs these installed tools:
 
