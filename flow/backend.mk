@@ -112,7 +112,7 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb $(ENGINE_FINAL_GDS) flow/
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 
 # ECO on the routed database, finished as a flow variant of its own
-# Scan inputs that miss hold in shift mode at the fast corner, by the flow's
+# Ports that lost their buffer in repair get one back. Scan inputs that miss hold in shift mode at the fast corner, by the flow's
 # extraction and with a margin for sign-off's, get a delay cell in front.
 # The lock-up latch of chain 9 is the earliest clock sink of the core tree
 # by 4 ps, and set the skew across both levels at 120.3 ps in flat timing on
@@ -121,15 +121,16 @@ TOP_ECO = $(TOP)/results/asap7/scu/eco
 TOP_ECO_REPORTS = $(TOP)/reports/asap7/scu/eco
 TOP_HOLD_MARGIN_PS = 6
 TOP_CLOCK_DELAY_PINS = scan_lockup_9_ref_clk/CLK
-$(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/hold_eco.tcl flow/backend.mk $(ENGINE_SHIFT_VIEWS)/scu_engine_ss.lib
+$(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/top_eco.tcl flow/backend.mk $(ENGINE_SHIFT_VIEWS)/scu_engine_ss.lib
 	@mkdir -p $(TOP_ECO) $(TOP_ECO_REPORTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	ECO_DB=$< ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(SCU_ROOT)/constraints/scu_shift.sdc ECO_OUT=$@ \
 	ECO_LIBS="$(subst $(ENGINE_VIEWS)/,$(ENGINE_SHIFT_VIEWS)/,$(call orfs_var,scu,BC_LIB_FILES))" \
 	ECO_FILL_CELLS="$(call orfs_var,scu,FILL_CELLS)" ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
 	ECO_CLOCK_DELAY_PINS="$(TOP_CLOCK_DELAY_PINS)" ECO_CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L \
+	ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R \
 	ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN_PS) ECO_REPORTS=$(TOP_ECO_REPORTS) PLATFORM_DIR=$(ASAP7) \
-	$(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit flow/scripts/hold_eco.tcl > $(TOP)/eco.log 2>&1 || (tail -20 $(TOP)/eco.log; exit 1)
+	$(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit flow/scripts/top_eco.tcl > $(TOP)/eco.log 2>&1 || (tail -20 $(TOP)/eco.log; exit 1)
 	@grep "^eco:" $(TOP)/eco.log
 
 $(TOP_ECO)/6_final.odb: $(TOP_ECO)/6_1_fill.odb

@@ -1,4 +1,4 @@
-# Hold ECO on a routed database
+# ECO on the routed top
 
 # read the routed design at the fast corner with its extracted wires
 foreach lib $::env(ECO_LIBS) { read_liberty $lib }
@@ -22,6 +22,23 @@ foreach pin [get_pins -hierarchical */SI] {
 }
 puts "eco: [llength $short] scan inputs under $margin ps of hold slack"
 foreach item $short { puts "eco:   [lindex $item 0] [format %.1f [lindex $item 1]] ps" }
+
+# find signal ports without a buffer of their own
+# Repair after the tree took the input buffer off some ports that feed one
+# flop each, and sign-off wants a buffer between every port and its logic.
+set bare_ports {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set pins [$net getITerms]
+    if {[llength $pins] == 0} continue
+    set master [[[lindex $pins 0] getInst] getMaster]
+    if {[llength $pins] == 1 && [string match "BUF*" [$master getName]]} continue
+    # constant outputs come straight from their tie cell
+    if {[llength $pins] == 1 && [string match "TIE*" [$master getName]]} continue
+    lappend bare_ports [$bterm getName]
+}
+puts "eco: [llength $bare_ports] ports without a buffer of their own: $bare_ports"
 
 # take the fillers out and lock every placed cell, so that only the new
 # cells move
@@ -47,6 +64,31 @@ foreach item $short {
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name eco_hold_delay_$index -net_name eco_hold_net_$index
     lappend touched [[$db_pin getNet] getName]
+    incr index
+}
+
+# put a buffer between each such port and its logic, inside the core next
+# to the port's pin
+set core [$block getCoreArea]
+set edge_margin [ord::microns_to_dbu 1.0]
+foreach port $bare_ports {
+    set bterm [$block findBTerm $port]
+    set net [$bterm getNet]
+    lappend touched [$net getName]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $edge_margin), [$core xMax] - $edge_margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $edge_margin), [$core yMax] - $edge_margin)}]
+    set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_nets [$net getName]] -location $location \
+            -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+    } else {
+        insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins [get_ports $port] -location $location \
+            -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+    }
+    lappend touched [[$bterm getNet] getName]
+    foreach pin [$net getITerms] { lappend touched [[$pin getNet] getName] }
+    puts "eco: buffered $port"
     incr index
 }
 
