@@ -345,12 +345,12 @@ from = ["u_core_clock_mux.u_pll_enable_sync.second"]
 to = ["u_core_clock_mux.u_pll_enable_seen_sync.first"]
 reason = "the CLKOUT branch's enable is synchronized back to the reference clock before the switch reports the core on CLKOUT"
 
-# The switch's output is the core tree's root; the layout names that net
-# after the tree (clknet_*), and before the tree it was the axi_aclk port's.
+# The switch's output is the core tree's root, which the layout names after
+# the tree (clknet_*).
 [[crossing]]
 scheme = "other"
 from = ["u_core_clock_mux.kill_hold", "u_pll_control.force_ref_q", "u_ref_reset_sync.second"]
-to = ["axi_aclk", "clknet_*"]
+to = ["clknet_*"]
 reason = "a forced switch or a reference reset cuts the CLKOUT branch at once, because its edges may have stopped, and the core domain is held in reset whenever that happens"
 
 # PLL lock
