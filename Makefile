@@ -73,7 +73,7 @@ layout-engine: final-engine
 	    --out $(CHECKS)/layout-engine
 
 layout-top: final-top final-engine
-	signoff run signoff/scu.toml --only placement,macros,grid,routing,slack,constrained,exceptions -j 4 \
+	signoff run signoff/scu.toml --only placement,macros,grid,routing,slack,constrained,exceptions,power,ir -j 4 \
 	    --out $(CHECKS)/layout-top
 
 # coverage of the benches, from the RTL freeze on

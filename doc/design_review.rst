@@ -123,11 +123,14 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
      - Insertion from the off-centre PLL is estimated at 550 to 590 ps against
        the 650 ps cap.
      - moderate
-     - None yet. The engine clock pin moves to the middle of its spine edge if
-       the first tree shows more than 600 ps in total.
-     - The flat insertion and skew report after the first clock trees.
-       Open: the top is not routed; an estimate on its global routes gave
-       564 ps and 143 ps.
+     - The engine's tree stays fed from its corner pin: the first routed
+       trees came to 513 ps in total. The top's tree is bounded in skew
+       (``-max_skew``), and the earliest sink, a scan lock-up latch, gets a
+       clock buffer in the top's ECO.
+     - ``make flat-timing`` on the sign-off runs of both levels: insertion
+       from ``CLKOUT`` at most 512.7 ps and skew 116.5 ps at SS, counted over
+       every flop and macro clock pin of both levels with the derates
+       (runs/top-route.rst).
    * - R2-1
      - After a fabric reset the fabric side sees its synchronized acknowledge
        low and raises a new write while the core side still works on an older
@@ -168,5 +171,5 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
        split into engine output, crossbar and engine input shares that fit
        the period less uncertainty and skew.
      - The engine's port budgets in its sign-off configuration, which the
-       engine's sign-off meets, and flat timing across both levels. Open: flat
-       timing waits for the routed top.
+       engine's sign-off meets, and flat timing across both levels on the
+       sign-off runs' parasitics: setup +12.6 ps at SS, hold +1.6 ps at FF.

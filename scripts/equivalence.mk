@@ -30,7 +30,7 @@ equivalence-engine-routed: $(ENGINE_ROUTED_NETLIST) $(ENGINE_EQUIVALENCE_STAGES)
 # The core clock leaves the PLL, a black box, and the checker takes only top
 # inputs as clocks. The core clock switch is compared as logic of ref_clk and
 # the PLL output.
-TOP_ROUTED_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_ROUTED_NETLIST ?= $(TOP_ECO)/6_final.v
 TOP_GRT_NETLIST ?= $(TOP)/netlists/5_1_grt.v
 TOP_EQUIVALENCE_STAGES ?= $(TOP)/synth/stages
 TOP_EQUIVALENCE_OUT ?= $(TOP)/equivalence-routed
