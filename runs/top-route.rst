@@ -96,3 +96,115 @@ Skew is the latest late arrival less the earliest early one, from
 ``u_pll/CLKOUT`` over every flop and macro clock pin of both levels, with the
 5% derates, so it is no smaller than the spread of arrivals without them. At
 top-route-1, on the trial RTL and ``-max_skew 60``, it was 140.6 ps.
+
+ECO on the routed top
+---------------------
+
+The ECO stage (``flow/scripts/top_eco.tcl``, a flow variant of its own)
+runs on the routed database and changes three things, each found on the
+routed layout:
+
+* a delay cell in front of ``regs_csr_rdata[122]``'s scan input, the first
+  flop of chain 8, which missed hold in shift mode at FF by 1.6 ps on the
+  flow's extraction (the stage takes every scan input under 6 ps);
+* a buffer in front of the clock pin of chain 9's lock-up latch, which the
+  tree reached at 392.4 ps, 4 ps before any other sink; the skew across both
+  levels on sign-off's parasitics was 120.3 ps with it as the earliest sink;
+* a buffer between each of 16 AXI read ports (12 bits of ``axi_rdata`` and
+  ``axi_rid``) and the flop it feeds: repair after the tree had taken their
+  port buffers off, and sign-off's electrical check wants one.
+
+Detailed routing after the ECO left no violation. A rebuild from a clean
+folder gave the same ECO database, byte for byte, as did a rebuild of the
+engine.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/scu.toml -j 5`` on the top after its ECO (commit
+64f1dcd, with the engine of engine-signoff-2). The top's constraints no
+longer cut the scan flops' SI pins in functional mode: as a false path over
+some 9,000 pins, the cut kept the sign-off timer writing out that pin set for
+every path it reported, and the first two tries of this run had not finished
+timing after 45 minutes.
+
+The run passed 23 checks and failed three before it was stopped after an
+hour, with the kit's DRC deck 119 windows into the 451 of 10 um that it
+draws on this die (a fifth of them); the windows run at about a minute each,
+five at a time. Excerpt of its report::
+
+    PASS  equiv        6 of 6 items passed, 301 s
+    FAIL  crossings    20 of 21 items passed, 775 s
+    PASS  electrical   13 of 13 items passed, 1024 s
+    PASS  slack        45 of 45 items passed, 1031 s
+    PASS  bench        14 of 14 items passed, 1196 s
+    PASS  power        4 of 4 items passed, 1327 s
+    ERROR ir           0 of 2 items passed, 1328 s
+    PASS  lvs          7 of 7 items passed, 1463 s
+    PASS  rtl          7 of 7 items passed, 1657 s
+    PASS  coverage     3 of 3 items passed, 1730 s
+    PASS  macros       15 of 15 items passed, 2241 s
+    PASS  gatesim      20 of 20 items passed, 2761 s
+    PASS  routing      6 of 6 items passed, 3091 s
+    FAIL  clocks       23 of 25 items passed, 3608 s
+    PASS  exceptions   3 of 3 items passed, 3608 s
+    PASS  constrained  19 of 19 items passed, 3609 s
+    PASS  sdc          21 of 21 items passed, 3610 s
+
+The checks it had not reached ran on the same layout as runs of their own:
+mutants, levels, goals and record (``--only ir,mutants,levels,goals,record``,
+mutants 30 of 30 and 19 of 20, levels passed on engine-signoff-2), and DRC
+with eight windows at a time (``--only drc -j 8``, out folder
+build/signoff/scu-drc). Goals read no bench figure in a run without the
+bench, and are read again with it.
+
+IR failed on the configuration: the bumps in signoff/scu.toml lay 2.4 um
+beside the M9 straps, since the grid is no longer aligned to the PLL as
+when they were written. They now sit on the straps (VDD at x 38.58 + 50 k,
+VSS at x 13.58 + 50 k).
+
+Timing by sign-off at the top, from the run's own tables (the engines timed
+by their views):
+
+======  =======  ============  ===========
+Mode    Corner   Setup         Hold
+======  =======  ============  ===========
+func    SS       +23.8 ps      +14.0 ps
+func    FF       +223.5 ps     +1.5 ps
+shift   SS       +4850.3 ps    +14.0 ps
+shift   FF       +4918.5 ps    +1.5 ps
+======  =======  ============  ===========
+
+The crossing check of this run failed on its configuration, not on the
+design: the clock switch's forced cut now reaches the core tree's root net
+(named ``clknet_*`` by the tree builder) rather than the ``axi_aclk`` port,
+and the scan-output entry matched nothing once the SI pins were timed. With
+the entries updated (commit a03f645), ``signoff run signoff/scu.toml --only
+crossings`` on the same layout passed 21 of 21 items.
+
+The clock check fails on 23 of 9,002 register clock pins whose slew at TT is
+64.6 ps against 60 ps, all in the refill engine's write queue at the north
+end of the spine, on one leaf of the tree. It is listed in signoff/pending.
+
+Flat timing on the sign-off runs
+--------------------------------
+
+``make flat-timing`` with ``FLAT_TOP_RUN=build/signoff/scu`` and
+``FLAT_ENGINE_RUN=build/signoff/scu_engine``, that is on both levels'
+sign-off netlists and parasitics, every engine copy by its instance path:
+
+======  =======  =========  ========  ==============  ========
+Mode    Corner   Setup      Hold      Insertion max   Skew
+======  =======  =========  ========  ==============  ========
+func    SS       12.59 ps   13.98 ps  512.7 ps        116.45 ps
+func    FF       223.58 ps  1.58 ps   327.6 ps        84.25 ps
+shift   SS       4835.36    13.98 ps  n/a             n/a
+shift   FF       4911.54    1.58 ps   n/a             n/a
+======  =======  =========  ========  ==============  ========
+
+Every item passes: no unconstrained endpoint beyond those cut on purpose
+(the engines' 32 scan inputs in ``func``, the unread ``ahb_htrans[0]``, the
+forwarded clock and the PLL's LOCK into its synchronizer), insertion at most
+512.7 ps against 650 ps, skew 116.45 ps against 120 ps. The latest sinks are
+the refill engine's write queue, the earliest the refill engine's line
+buffer at 396.2 ps.

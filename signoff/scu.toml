@@ -100,172 +100,179 @@ uncertainty_ns = [0.008, 0.025]
 
 # bumps on M9
 # Each rail has a bump every 50 um, VSS 25 um from VDD in both directions,
-# with the grid aligned to the PLL (VDD 6 um east and north of its south-west
-# corner). A bump is a 16 um pad over the M9 strap of its rail, so it feeds
-# five points along that strap across the pad. The engines draw the power of
-# their own runs.
+# on the top's M9 straps (VDD at x 38.58 + 50 k, VSS at x 13.58 + 50 k, as
+# flow/scu/pdn.tcl lays them). A bump is a 16 um pad over the M9 strap of its
+# rail, so it feeds five points along that strap across the pad. The engines
+# draw the power of their own runs.
 [power]
 sources.VDD = [
-  ["M9", 16.000, 19.024], ["M9", 16.000, 23.024], ["M9", 16.000, 27.024], ["M9", 16.000, 31.024], ["M9", 16.000, 35.024],
-  ["M9", 66.000, 19.024], ["M9", 66.000, 23.024], ["M9", 66.000, 27.024], ["M9", 66.000, 31.024], ["M9", 66.000, 35.024],
-  ["M9", 116.000, 19.024], ["M9", 116.000, 23.024], ["M9", 116.000, 27.024], ["M9", 116.000, 31.024], ["M9", 116.000, 35.024],
-  ["M9", 166.000, 19.024], ["M9", 166.000, 23.024], ["M9", 166.000, 27.024], ["M9", 166.000, 31.024], ["M9", 166.000, 35.024],
-  ["M9", 216.000, 19.024], ["M9", 216.000, 23.024], ["M9", 216.000, 27.024], ["M9", 216.000, 31.024], ["M9", 216.000, 35.024],
-  ["M9", 266.000, 19.024], ["M9", 266.000, 23.024], ["M9", 266.000, 27.024], ["M9", 266.000, 31.024], ["M9", 266.000, 35.024],
-  ["M9", 316.000, 19.024], ["M9", 316.000, 23.024], ["M9", 316.000, 27.024], ["M9", 316.000, 31.024], ["M9", 316.000, 35.024],
-  ["M9", 366.000, 19.024], ["M9", 366.000, 23.024], ["M9", 366.000, 27.024], ["M9", 366.000, 31.024], ["M9", 366.000, 35.024],
-  ["M9", 416.000, 19.024], ["M9", 416.000, 23.024], ["M9", 416.000, 27.024], ["M9", 416.000, 31.024], ["M9", 416.000, 35.024],
-  ["M9", 466.000, 19.024], ["M9", 466.000, 23.024], ["M9", 466.000, 27.024], ["M9", 466.000, 31.024], ["M9", 466.000, 35.024],
-  ["M9", 516.000, 19.024], ["M9", 516.000, 23.024], ["M9", 516.000, 27.024], ["M9", 516.000, 31.024], ["M9", 516.000, 35.024],
-  ["M9", 16.000, 69.024], ["M9", 16.000, 73.024], ["M9", 16.000, 77.024], ["M9", 16.000, 81.024], ["M9", 16.000, 85.024],
-  ["M9", 66.000, 69.024], ["M9", 66.000, 73.024], ["M9", 66.000, 77.024], ["M9", 66.000, 81.024], ["M9", 66.000, 85.024],
-  ["M9", 116.000, 69.024], ["M9", 116.000, 73.024], ["M9", 116.000, 77.024], ["M9", 116.000, 81.024], ["M9", 116.000, 85.024],
-  ["M9", 166.000, 69.024], ["M9", 166.000, 73.024], ["M9", 166.000, 77.024], ["M9", 166.000, 81.024], ["M9", 166.000, 85.024],
-  ["M9", 216.000, 69.024], ["M9", 216.000, 73.024], ["M9", 216.000, 77.024], ["M9", 216.000, 81.024], ["M9", 216.000, 85.024],
-  ["M9", 266.000, 69.024], ["M9", 266.000, 73.024], ["M9", 266.000, 77.024], ["M9", 266.000, 81.024], ["M9", 266.000, 85.024],
-  ["M9", 316.000, 69.024], ["M9", 316.000, 73.024], ["M9", 316.000, 77.024], ["M9", 316.000, 81.024], ["M9", 316.000, 85.024],
-  ["M9", 366.000, 69.024], ["M9", 366.000, 73.024], ["M9", 366.000, 77.024], ["M9", 366.000, 81.024], ["M9", 366.000, 85.024],
-  ["M9", 416.000, 69.024], ["M9", 416.000, 73.024], ["M9", 416.000, 77.024], ["M9", 416.000, 81.024], ["M9", 416.000, 85.024],
-  ["M9", 466.000, 69.024], ["M9", 466.000, 73.024], ["M9", 466.000, 77.024], ["M9", 466.000, 81.024], ["M9", 466.000, 85.024],
-  ["M9", 516.000, 69.024], ["M9", 516.000, 73.024], ["M9", 516.000, 77.024], ["M9", 516.000, 81.024], ["M9", 516.000, 85.024],
-  ["M9", 16.000, 119.024], ["M9", 16.000, 123.024], ["M9", 16.000, 127.024], ["M9", 16.000, 131.024], ["M9", 16.000, 135.024],
-  ["M9", 66.000, 119.024], ["M9", 66.000, 123.024], ["M9", 66.000, 127.024], ["M9", 66.000, 131.024], ["M9", 66.000, 135.024],
-  ["M9", 116.000, 119.024], ["M9", 116.000, 123.024], ["M9", 116.000, 127.024], ["M9", 116.000, 131.024], ["M9", 116.000, 135.024],
-  ["M9", 166.000, 119.024], ["M9", 166.000, 123.024], ["M9", 166.000, 127.024], ["M9", 166.000, 131.024], ["M9", 166.000, 135.024],
-  ["M9", 216.000, 119.024], ["M9", 216.000, 123.024], ["M9", 216.000, 127.024], ["M9", 216.000, 131.024], ["M9", 216.000, 135.024],
-  ["M9", 266.000, 119.024], ["M9", 266.000, 123.024], ["M9", 266.000, 127.024], ["M9", 266.000, 131.024], ["M9", 266.000, 135.024],
-  ["M9", 316.000, 119.024], ["M9", 316.000, 123.024], ["M9", 316.000, 127.024], ["M9", 316.000, 131.024], ["M9", 316.000, 135.024],
-  ["M9", 366.000, 119.024], ["M9", 366.000, 123.024], ["M9", 366.000, 127.024], ["M9", 366.000, 131.024], ["M9", 366.000, 135.024],
-  ["M9", 416.000, 119.024], ["M9", 416.000, 123.024], ["M9", 416.000, 127.024], ["M9", 416.000, 131.024], ["M9", 416.000, 135.024],
-  ["M9", 466.000, 119.024], ["M9", 466.000, 123.024], ["M9", 466.000, 127.024], ["M9", 466.000, 131.024], ["M9", 466.000, 135.024],
-  ["M9", 516.000, 119.024], ["M9", 516.000, 123.024], ["M9", 516.000, 127.024], ["M9", 516.000, 131.024], ["M9", 516.000, 135.024],
-  ["M9", 16.000, 169.024], ["M9", 16.000, 173.024], ["M9", 16.000, 177.024], ["M9", 16.000, 181.024], ["M9", 16.000, 185.024],
-  ["M9", 66.000, 169.024], ["M9", 66.000, 173.024], ["M9", 66.000, 177.024], ["M9", 66.000, 181.024], ["M9", 66.000, 185.024],
-  ["M9", 116.000, 169.024], ["M9", 116.000, 173.024], ["M9", 116.000, 177.024], ["M9", 116.000, 181.024], ["M9", 116.000, 185.024],
-  ["M9", 166.000, 169.024], ["M9", 166.000, 173.024], ["M9", 166.000, 177.024], ["M9", 166.000, 181.024], ["M9", 166.000, 185.024],
-  ["M9", 216.000, 169.024], ["M9", 216.000, 173.024], ["M9", 216.000, 177.024], ["M9", 216.000, 181.024], ["M9", 216.000, 185.024],
-  ["M9", 266.000, 169.024], ["M9", 266.000, 173.024], ["M9", 266.000, 177.024], ["M9", 266.000, 181.024], ["M9", 266.000, 185.024],
-  ["M9", 316.000, 169.024], ["M9", 316.000, 173.024], ["M9", 316.000, 177.024], ["M9", 316.000, 181.024], ["M9", 316.000, 185.024],
-  ["M9", 366.000, 169.024], ["M9", 366.000, 173.024], ["M9", 366.000, 177.024], ["M9", 366.000, 181.024], ["M9", 366.000, 185.024],
-  ["M9", 416.000, 169.024], ["M9", 416.000, 173.024], ["M9", 416.000, 177.024], ["M9", 416.000, 181.024], ["M9", 416.000, 185.024],
-  ["M9", 466.000, 169.024], ["M9", 466.000, 173.024], ["M9", 466.000, 177.024], ["M9", 466.000, 181.024], ["M9", 466.000, 185.024],
-  ["M9", 516.000, 169.024], ["M9", 516.000, 173.024], ["M9", 516.000, 177.024], ["M9", 516.000, 181.024], ["M9", 516.000, 185.024],
-  ["M9", 16.000, 219.024], ["M9", 16.000, 223.024], ["M9", 16.000, 227.024], ["M9", 16.000, 231.024], ["M9", 16.000, 235.024],
-  ["M9", 66.000, 219.024], ["M9", 66.000, 223.024], ["M9", 66.000, 227.024], ["M9", 66.000, 231.024], ["M9", 66.000, 235.024],
-  ["M9", 116.000, 219.024], ["M9", 116.000, 223.024], ["M9", 116.000, 227.024], ["M9", 116.000, 231.024], ["M9", 116.000, 235.024],
-  ["M9", 166.000, 219.024], ["M9", 166.000, 223.024], ["M9", 166.000, 227.024], ["M9", 166.000, 231.024], ["M9", 166.000, 235.024],
-  ["M9", 216.000, 219.024], ["M9", 216.000, 223.024], ["M9", 216.000, 227.024], ["M9", 216.000, 231.024], ["M9", 216.000, 235.024],
-  ["M9", 266.000, 219.024], ["M9", 266.000, 223.024], ["M9", 266.000, 227.024], ["M9", 266.000, 231.024], ["M9", 266.000, 235.024],
-  ["M9", 316.000, 219.024], ["M9", 316.000, 223.024], ["M9", 316.000, 227.024], ["M9", 316.000, 231.024], ["M9", 316.000, 235.024],
-  ["M9", 366.000, 219.024], ["M9", 366.000, 223.024], ["M9", 366.000, 227.024], ["M9", 366.000, 231.024], ["M9", 366.000, 235.024],
-  ["M9", 416.000, 219.024], ["M9", 416.000, 223.024], ["M9", 416.000, 227.024], ["M9", 416.000, 231.024], ["M9", 416.000, 235.024],
-  ["M9", 466.000, 219.024], ["M9", 466.000, 223.024], ["M9", 466.000, 227.024], ["M9", 466.000, 231.024], ["M9", 466.000, 235.024],
-  ["M9", 516.000, 219.024], ["M9", 516.000, 223.024], ["M9", 516.000, 227.024], ["M9", 516.000, 231.024], ["M9", 516.000, 235.024],
-  ["M9", 16.000, 269.024], ["M9", 16.000, 273.024], ["M9", 16.000, 277.024], ["M9", 16.000, 281.024], ["M9", 16.000, 285.024],
-  ["M9", 66.000, 269.024], ["M9", 66.000, 273.024], ["M9", 66.000, 277.024], ["M9", 66.000, 281.024], ["M9", 66.000, 285.024],
-  ["M9", 116.000, 269.024], ["M9", 116.000, 273.024], ["M9", 116.000, 277.024], ["M9", 116.000, 281.024], ["M9", 116.000, 285.024],
-  ["M9", 166.000, 269.024], ["M9", 166.000, 273.024], ["M9", 166.000, 277.024], ["M9", 166.000, 281.024], ["M9", 166.000, 285.024],
-  ["M9", 216.000, 269.024], ["M9", 216.000, 273.024], ["M9", 216.000, 277.024], ["M9", 216.000, 281.024], ["M9", 216.000, 285.024],
-  ["M9", 266.000, 269.024], ["M9", 266.000, 273.024], ["M9", 266.000, 277.024], ["M9", 266.000, 281.024], ["M9", 266.000, 285.024],
-  ["M9", 316.000, 269.024], ["M9", 316.000, 273.024], ["M9", 316.000, 277.024], ["M9", 316.000, 281.024], ["M9", 316.000, 285.024],
-  ["M9", 366.000, 269.024], ["M9", 366.000, 273.024], ["M9", 366.000, 277.024], ["M9", 366.000, 281.024], ["M9", 366.000, 285.024],
-  ["M9", 416.000, 269.024], ["M9", 416.000, 273.024], ["M9", 416.000, 277.024], ["M9", 416.000, 281.024], ["M9", 416.000, 285.024],
-  ["M9", 466.000, 269.024], ["M9", 466.000, 273.024], ["M9", 466.000, 277.024], ["M9", 466.000, 281.024], ["M9", 466.000, 285.024],
-  ["M9", 516.000, 269.024], ["M9", 516.000, 273.024], ["M9", 516.000, 277.024], ["M9", 516.000, 281.024], ["M9", 516.000, 285.024],
-  ["M9", 16.000, 319.024], ["M9", 16.000, 323.024], ["M9", 16.000, 327.024], ["M9", 16.000, 331.024], ["M9", 16.000, 335.024],
-  ["M9", 66.000, 319.024], ["M9", 66.000, 323.024], ["M9", 66.000, 327.024], ["M9", 66.000, 331.024], ["M9", 66.000, 335.024],
-  ["M9", 116.000, 319.024], ["M9", 116.000, 323.024], ["M9", 116.000, 327.024], ["M9", 116.000, 331.024], ["M9", 116.000, 335.024],
-  ["M9", 166.000, 319.024], ["M9", 166.000, 323.024], ["M9", 166.000, 327.024], ["M9", 166.000, 331.024], ["M9", 166.000, 335.024],
-  ["M9", 216.000, 319.024], ["M9", 216.000, 323.024], ["M9", 216.000, 327.024], ["M9", 216.000, 331.024], ["M9", 216.000, 335.024],
-  ["M9", 266.000, 319.024], ["M9", 266.000, 323.024], ["M9", 266.000, 327.024], ["M9", 266.000, 331.024], ["M9", 266.000, 335.024],
-  ["M9", 316.000, 319.024], ["M9", 316.000, 323.024], ["M9", 316.000, 327.024], ["M9", 316.000, 331.024], ["M9", 316.000, 335.024],
-  ["M9", 366.000, 319.024], ["M9", 366.000, 323.024], ["M9", 366.000, 327.024], ["M9", 366.000, 331.024], ["M9", 366.000, 335.024],
-  ["M9", 416.000, 319.024], ["M9", 416.000, 323.024], ["M9", 416.000, 327.024], ["M9", 416.000, 331.024], ["M9", 416.000, 335.024],
-  ["M9", 466.000, 319.024], ["M9", 466.000, 323.024], ["M9", 466.000, 327.024], ["M9", 466.000, 331.024], ["M9", 466.000, 335.024],
-  ["M9", 516.000, 319.024], ["M9", 516.000, 323.024], ["M9", 516.000, 327.024], ["M9", 516.000, 331.024], ["M9", 516.000, 335.024],
-  ["M9", 16.000, 369.024], ["M9", 16.000, 373.024], ["M9", 16.000, 377.024], ["M9", 16.000, 381.024], ["M9", 16.000, 385.024],
-  ["M9", 66.000, 369.024], ["M9", 66.000, 373.024], ["M9", 66.000, 377.024], ["M9", 66.000, 381.024], ["M9", 66.000, 385.024],
-  ["M9", 116.000, 369.024], ["M9", 116.000, 373.024], ["M9", 116.000, 377.024], ["M9", 116.000, 381.024], ["M9", 116.000, 385.024],
-  ["M9", 166.000, 369.024], ["M9", 166.000, 373.024], ["M9", 166.000, 377.024], ["M9", 166.000, 381.024], ["M9", 166.000, 385.024],
-  ["M9", 216.000, 369.024], ["M9", 216.000, 373.024], ["M9", 216.000, 377.024], ["M9", 216.000, 381.024], ["M9", 216.000, 385.024],
-  ["M9", 266.000, 369.024], ["M9", 266.000, 373.024], ["M9", 266.000, 377.024], ["M9", 266.000, 381.024], ["M9", 266.000, 385.024],
-  ["M9", 316.000, 369.024], ["M9", 316.000, 373.024], ["M9", 316.000, 377.024], ["M9", 316.000, 381.024], ["M9", 316.000, 385.024],
-  ["M9", 366.000, 369.024], ["M9", 366.000, 373.024], ["M9", 366.000, 377.024], ["M9", 366.000, 381.024], ["M9", 366.000, 385.024],
-  ["M9", 416.000, 369.024], ["M9", 416.000, 373.024], ["M9", 416.000, 377.024], ["M9", 416.000, 381.024], ["M9", 416.000, 385.024],
-  ["M9", 466.000, 369.024], ["M9", 466.000, 373.024], ["M9", 466.000, 377.024], ["M9", 466.000, 381.024], ["M9", 466.000, 385.024],
-  ["M9", 516.000, 369.024], ["M9", 516.000, 373.024], ["M9", 516.000, 377.024], ["M9", 516.000, 381.024], ["M9", 516.000, 385.024],
+  ["M9", 38.580, 19.024], ["M9", 38.580, 23.024], ["M9", 38.580, 27.024], ["M9", 38.580, 31.024], ["M9", 38.580, 35.024],
+  ["M9", 88.580, 19.024], ["M9", 88.580, 23.024], ["M9", 88.580, 27.024], ["M9", 88.580, 31.024], ["M9", 88.580, 35.024],
+  ["M9", 138.580, 19.024], ["M9", 138.580, 23.024], ["M9", 138.580, 27.024], ["M9", 138.580, 31.024], ["M9", 138.580, 35.024],
+  ["M9", 188.580, 19.024], ["M9", 188.580, 23.024], ["M9", 188.580, 27.024], ["M9", 188.580, 31.024], ["M9", 188.580, 35.024],
+  ["M9", 238.580, 19.024], ["M9", 238.580, 23.024], ["M9", 238.580, 27.024], ["M9", 238.580, 31.024], ["M9", 238.580, 35.024],
+  ["M9", 288.580, 19.024], ["M9", 288.580, 23.024], ["M9", 288.580, 27.024], ["M9", 288.580, 31.024], ["M9", 288.580, 35.024],
+  ["M9", 338.580, 19.024], ["M9", 338.580, 23.024], ["M9", 338.580, 27.024], ["M9", 338.580, 31.024], ["M9", 338.580, 35.024],
+  ["M9", 388.580, 19.024], ["M9", 388.580, 23.024], ["M9", 388.580, 27.024], ["M9", 388.580, 31.024], ["M9", 388.580, 35.024],
+  ["M9", 438.580, 19.024], ["M9", 438.580, 23.024], ["M9", 438.580, 27.024], ["M9", 438.580, 31.024], ["M9", 438.580, 35.024],
+  ["M9", 488.580, 19.024], ["M9", 488.580, 23.024], ["M9", 488.580, 27.024], ["M9", 488.580, 31.024], ["M9", 488.580, 35.024],
+  ["M9", 538.580, 19.024], ["M9", 538.580, 23.024], ["M9", 538.580, 27.024], ["M9", 538.580, 31.024], ["M9", 538.580, 35.024],
+  ["M9", 38.580, 69.024], ["M9", 38.580, 73.024], ["M9", 38.580, 77.024], ["M9", 38.580, 81.024], ["M9", 38.580, 85.024],
+  ["M9", 88.580, 69.024], ["M9", 88.580, 73.024], ["M9", 88.580, 77.024], ["M9", 88.580, 81.024], ["M9", 88.580, 85.024],
+  ["M9", 138.580, 69.024], ["M9", 138.580, 73.024], ["M9", 138.580, 77.024], ["M9", 138.580, 81.024], ["M9", 138.580, 85.024],
+  ["M9", 188.580, 69.024], ["M9", 188.580, 73.024], ["M9", 188.580, 77.024], ["M9", 188.580, 81.024], ["M9", 188.580, 85.024],
+  ["M9", 238.580, 69.024], ["M9", 238.580, 73.024], ["M9", 238.580, 77.024], ["M9", 238.580, 81.024], ["M9", 238.580, 85.024],
+  ["M9", 288.580, 69.024], ["M9", 288.580, 73.024], ["M9", 288.580, 77.024], ["M9", 288.580, 81.024], ["M9", 288.580, 85.024],
+  ["M9", 338.580, 69.024], ["M9", 338.580, 73.024], ["M9", 338.580, 77.024], ["M9", 338.580, 81.024], ["M9", 338.580, 85.024],
+  ["M9", 388.580, 69.024], ["M9", 388.580, 73.024], ["M9", 388.580, 77.024], ["M9", 388.580, 81.024], ["M9", 388.580, 85.024],
+  ["M9", 438.580, 69.024], ["M9", 438.580, 73.024], ["M9", 438.580, 77.024], ["M9", 438.580, 81.024], ["M9", 438.580, 85.024],
+  ["M9", 488.580, 69.024], ["M9", 488.580, 73.024], ["M9", 488.580, 77.024], ["M9", 488.580, 81.024], ["M9", 488.580, 85.024],
+  ["M9", 538.580, 69.024], ["M9", 538.580, 73.024], ["M9", 538.580, 77.024], ["M9", 538.580, 81.024], ["M9", 538.580, 85.024],
+  ["M9", 38.580, 119.024], ["M9", 38.580, 123.024], ["M9", 38.580, 127.024], ["M9", 38.580, 131.024], ["M9", 38.580, 135.024],
+  ["M9", 88.580, 119.024], ["M9", 88.580, 123.024], ["M9", 88.580, 127.024], ["M9", 88.580, 131.024], ["M9", 88.580, 135.024],
+  ["M9", 138.580, 119.024], ["M9", 138.580, 123.024], ["M9", 138.580, 127.024], ["M9", 138.580, 131.024], ["M9", 138.580, 135.024],
+  ["M9", 188.580, 119.024], ["M9", 188.580, 123.024], ["M9", 188.580, 127.024], ["M9", 188.580, 131.024], ["M9", 188.580, 135.024],
+  ["M9", 238.580, 119.024], ["M9", 238.580, 123.024], ["M9", 238.580, 127.024], ["M9", 238.580, 131.024], ["M9", 238.580, 135.024],
+  ["M9", 288.580, 119.024], ["M9", 288.580, 123.024], ["M9", 288.580, 127.024], ["M9", 288.580, 131.024], ["M9", 288.580, 135.024],
+  ["M9", 338.580, 119.024], ["M9", 338.580, 123.024], ["M9", 338.580, 127.024], ["M9", 338.580, 131.024], ["M9", 338.580, 135.024],
+  ["M9", 388.580, 119.024], ["M9", 388.580, 123.024], ["M9", 388.580, 127.024], ["M9", 388.580, 131.024], ["M9", 388.580, 135.024],
+  ["M9", 438.580, 119.024], ["M9", 438.580, 123.024], ["M9", 438.580, 127.024], ["M9", 438.580, 131.024], ["M9", 438.580, 135.024],
+  ["M9", 488.580, 119.024], ["M9", 488.580, 123.024], ["M9", 488.580, 127.024], ["M9", 488.580, 131.024], ["M9", 488.580, 135.024],
+  ["M9", 538.580, 119.024], ["M9", 538.580, 123.024], ["M9", 538.580, 127.024], ["M9", 538.580, 131.024], ["M9", 538.580, 135.024],
+  ["M9", 38.580, 169.024], ["M9", 38.580, 173.024], ["M9", 38.580, 177.024], ["M9", 38.580, 181.024], ["M9", 38.580, 185.024],
+  ["M9", 88.580, 169.024], ["M9", 88.580, 173.024], ["M9", 88.580, 177.024], ["M9", 88.580, 181.024], ["M9", 88.580, 185.024],
+  ["M9", 138.580, 169.024], ["M9", 138.580, 173.024], ["M9", 138.580, 177.024], ["M9", 138.580, 181.024], ["M9", 138.580, 185.024],
+  ["M9", 188.580, 169.024], ["M9", 188.580, 173.024], ["M9", 188.580, 177.024], ["M9", 188.580, 181.024], ["M9", 188.580, 185.024],
+  ["M9", 238.580, 169.024], ["M9", 238.580, 173.024], ["M9", 238.580, 177.024], ["M9", 238.580, 181.024], ["M9", 238.580, 185.024],
+  ["M9", 288.580, 169.024], ["M9", 288.580, 173.024], ["M9", 288.580, 177.024], ["M9", 288.580, 181.024], ["M9", 288.580, 185.024],
+  ["M9", 338.580, 169.024], ["M9", 338.580, 173.024], ["M9", 338.580, 177.024], ["M9", 338.580, 181.024], ["M9", 338.580, 185.024],
+  ["M9", 388.580, 169.024], ["M9", 388.580, 173.024], ["M9", 388.580, 177.024], ["M9", 388.580, 181.024], ["M9", 388.580, 185.024],
+  ["M9", 438.580, 169.024], ["M9", 438.580, 173.024], ["M9", 438.580, 177.024], ["M9", 438.580, 181.024], ["M9", 438.580, 185.024],
+  ["M9", 488.580, 169.024], ["M9", 488.580, 173.024], ["M9", 488.580, 177.024], ["M9", 488.580, 181.024], ["M9", 488.580, 185.024],
+  ["M9", 538.580, 169.024], ["M9", 538.580, 173.024], ["M9", 538.580, 177.024], ["M9", 538.580, 181.024], ["M9", 538.580, 185.024],
+  ["M9", 38.580, 219.024], ["M9", 38.580, 223.024], ["M9", 38.580, 227.024], ["M9", 38.580, 231.024], ["M9", 38.580, 235.024],
+  ["M9", 88.580, 219.024], ["M9", 88.580, 223.024], ["M9", 88.580, 227.024], ["M9", 88.580, 231.024], ["M9", 88.580, 235.024],
+  ["M9", 138.580, 219.024], ["M9", 138.580, 223.024], ["M9", 138.580, 227.024], ["M9", 138.580, 231.024], ["M9", 138.580, 235.024],
+  ["M9", 188.580, 219.024], ["M9", 188.580, 223.024], ["M9", 188.580, 227.024], ["M9", 188.580, 231.024], ["M9", 188.580, 235.024],
+  ["M9", 238.580, 219.024], ["M9", 238.580, 223.024], ["M9", 238.580, 227.024], ["M9", 238.580, 231.024], ["M9", 238.580, 235.024],
+  ["M9", 288.580, 219.024], ["M9", 288.580, 223.024], ["M9", 288.580, 227.024], ["M9", 288.580, 231.024], ["M9", 288.580, 235.024],
+  ["M9", 338.580, 219.024], ["M9", 338.580, 223.024], ["M9", 338.580, 227.024], ["M9", 338.580, 231.024], ["M9", 338.580, 235.024],
+  ["M9", 388.580, 219.024], ["M9", 388.580, 223.024], ["M9", 388.580, 227.024], ["M9", 388.580, 231.024], ["M9", 388.580, 235.024],
+  ["M9", 438.580, 219.024], ["M9", 438.580, 223.024], ["M9", 438.580, 227.024], ["M9", 438.580, 231.024], ["M9", 438.580, 235.024],
+  ["M9", 488.580, 219.024], ["M9", 488.580, 223.024], ["M9", 488.580, 227.024], ["M9", 488.580, 231.024], ["M9", 488.580, 235.024],
+  ["M9", 538.580, 219.024], ["M9", 538.580, 223.024], ["M9", 538.580, 227.024], ["M9", 538.580, 231.024], ["M9", 538.580, 235.024],
+  ["M9", 38.580, 269.024], ["M9", 38.580, 273.024], ["M9", 38.580, 277.024], ["M9", 38.580, 281.024], ["M9", 38.580, 285.024],
+  ["M9", 88.580, 269.024], ["M9", 88.580, 273.024], ["M9", 88.580, 277.024], ["M9", 88.580, 281.024], ["M9", 88.580, 285.024],
+  ["M9", 138.580, 269.024], ["M9", 138.580, 273.024], ["M9", 138.580, 277.024], ["M9", 138.580, 281.024], ["M9", 138.580, 285.024],
+  ["M9", 188.580, 269.024], ["M9", 188.580, 273.024], ["M9", 188.580, 277.024], ["M9", 188.580, 281.024], ["M9", 188.580, 285.024],
+  ["M9", 238.580, 269.024], ["M9", 238.580, 273.024], ["M9", 238.580, 277.024], ["M9", 238.580, 281.024], ["M9", 238.580, 285.024],
+  ["M9", 288.580, 269.024], ["M9", 288.580, 273.024], ["M9", 288.580, 277.024], ["M9", 288.580, 281.024], ["M9", 288.580, 285.024],
+  ["M9", 338.580, 269.024], ["M9", 338.580, 273.024], ["M9", 338.580, 277.024], ["M9", 338.580, 281.024], ["M9", 338.580, 285.024],
+  ["M9", 388.580, 269.024], ["M9", 388.580, 273.024], ["M9", 388.580, 277.024], ["M9", 388.580, 281.024], ["M9", 388.580, 285.024],
+  ["M9", 438.580, 269.024], ["M9", 438.580, 273.024], ["M9", 438.580, 277.024], ["M9", 438.580, 281.024], ["M9", 438.580, 285.024],
+  ["M9", 488.580, 269.024], ["M9", 488.580, 273.024], ["M9", 488.580, 277.024], ["M9", 488.580, 281.024], ["M9", 488.580, 285.024],
+  ["M9", 538.580, 269.024], ["M9", 538.580, 273.024], ["M9", 538.580, 277.024], ["M9", 538.580, 281.024], ["M9", 538.580, 285.024],
+  ["M9", 38.580, 319.024], ["M9", 38.580, 323.024], ["M9", 38.580, 327.024], ["M9", 38.580, 331.024], ["M9", 38.580, 335.024],
+  ["M9", 88.580, 319.024], ["M9", 88.580, 323.024], ["M9", 88.580, 327.024], ["M9", 88.580, 331.024], ["M9", 88.580, 335.024],
+  ["M9", 138.580, 319.024], ["M9", 138.580, 323.024], ["M9", 138.580, 327.024], ["M9", 138.580, 331.024], ["M9", 138.580, 335.024],
+  ["M9", 188.580, 319.024], ["M9", 188.580, 323.024], ["M9", 188.580, 327.024], ["M9", 188.580, 331.024], ["M9", 188.580, 335.024],
+  ["M9", 238.580, 319.024], ["M9", 238.580, 323.024], ["M9", 238.580, 327.024], ["M9", 238.580, 331.024], ["M9", 238.580, 335.024],
+  ["M9", 288.580, 319.024], ["M9", 288.580, 323.024], ["M9", 288.580, 327.024], ["M9", 288.580, 331.024], ["M9", 288.580, 335.024],
+  ["M9", 338.580, 319.024], ["M9", 338.580, 323.024], ["M9", 338.580, 327.024], ["M9", 338.580, 331.024], ["M9", 338.580, 335.024],
+  ["M9", 388.580, 319.024], ["M9", 388.580, 323.024], ["M9", 388.580, 327.024], ["M9", 388.580, 331.024], ["M9", 388.580, 335.024],
+  ["M9", 438.580, 319.024], ["M9", 438.580, 323.024], ["M9", 438.580, 327.024], ["M9", 438.580, 331.024], ["M9", 438.580, 335.024],
+  ["M9", 488.580, 319.024], ["M9", 488.580, 323.024], ["M9", 488.580, 327.024], ["M9", 488.580, 331.024], ["M9", 488.580, 335.024],
+  ["M9", 538.580, 319.024], ["M9", 538.580, 323.024], ["M9", 538.580, 327.024], ["M9", 538.580, 331.024], ["M9", 538.580, 335.024],
+  ["M9", 38.580, 369.024], ["M9", 38.580, 373.024], ["M9", 38.580, 377.024], ["M9", 38.580, 381.024], ["M9", 38.580, 385.024],
+  ["M9", 88.580, 369.024], ["M9", 88.580, 373.024], ["M9", 88.580, 377.024], ["M9", 88.580, 381.024], ["M9", 88.580, 385.024],
+  ["M9", 138.580, 369.024], ["M9", 138.580, 373.024], ["M9", 138.580, 377.024], ["M9", 138.580, 381.024], ["M9", 138.580, 385.024],
+  ["M9", 188.580, 369.024], ["M9", 188.580, 373.024], ["M9", 188.580, 377.024], ["M9", 188.580, 381.024], ["M9", 188.580, 385.024],
+  ["M9", 238.580, 369.024], ["M9", 238.580, 373.024], ["M9", 238.580, 377.024], ["M9", 238.580, 381.024], ["M9", 238.580, 385.024],
+  ["M9", 288.580, 369.024], ["M9", 288.580, 373.024], ["M9", 288.580, 377.024], ["M9", 288.580, 381.024], ["M9", 288.580, 385.024],
+  ["M9", 338.580, 369.024], ["M9", 338.580, 373.024], ["M9", 338.580, 377.024], ["M9", 338.580, 381.024], ["M9", 338.580, 385.024],
+  ["M9", 388.580, 369.024], ["M9", 388.580, 373.024], ["M9", 388.580, 377.024], ["M9", 388.580, 381.024], ["M9", 388.580, 385.024],
+  ["M9", 438.580, 369.024], ["M9", 438.580, 373.024], ["M9", 438.580, 377.024], ["M9", 438.580, 381.024], ["M9", 438.580, 385.024],
+  ["M9", 488.580, 369.024], ["M9", 488.580, 373.024], ["M9", 488.580, 377.024], ["M9", 488.580, 381.024], ["M9", 488.580, 385.024],
+  ["M9", 538.580, 369.024], ["M9", 538.580, 373.024], ["M9", 538.580, 377.024], ["M9", 538.580, 381.024], ["M9", 538.580, 385.024],
 ]
 sources.VSS = [
-  ["M9", 41.000, 44.024], ["M9", 41.000, 48.024], ["M9", 41.000, 52.024], ["M9", 41.000, 56.024], ["M9", 41.000, 60.024],
-  ["M9", 91.000, 44.024], ["M9", 91.000, 48.024], ["M9", 91.000, 52.024], ["M9", 91.000, 56.024], ["M9", 91.000, 60.024],
-  ["M9", 141.000, 44.024], ["M9", 141.000, 48.024], ["M9", 141.000, 52.024], ["M9", 141.000, 56.024], ["M9", 141.000, 60.024],
-  ["M9", 191.000, 44.024], ["M9", 191.000, 48.024], ["M9", 191.000, 52.024], ["M9", 191.000, 56.024], ["M9", 191.000, 60.024],
-  ["M9", 241.000, 44.024], ["M9", 241.000, 48.024], ["M9", 241.000, 52.024], ["M9", 241.000, 56.024], ["M9", 241.000, 60.024],
-  ["M9", 291.000, 44.024], ["M9", 291.000, 48.024], ["M9", 291.000, 52.024], ["M9", 291.000, 56.024], ["M9", 291.000, 60.024],
-  ["M9", 341.000, 44.024], ["M9", 341.000, 48.024], ["M9", 341.000, 52.024], ["M9", 341.000, 56.024], ["M9", 341.000, 60.024],
-  ["M9", 391.000, 44.024], ["M9", 391.000, 48.024], ["M9", 391.000, 52.024], ["M9", 391.000, 56.024], ["M9", 391.000, 60.024],
-  ["M9", 441.000, 44.024], ["M9", 441.000, 48.024], ["M9", 441.000, 52.024], ["M9", 441.000, 56.024], ["M9", 441.000, 60.024],
-  ["M9", 491.000, 44.024], ["M9", 491.000, 48.024], ["M9", 491.000, 52.024], ["M9", 491.000, 56.024], ["M9", 491.000, 60.024],
-  ["M9", 41.000, 94.024], ["M9", 41.000, 98.024], ["M9", 41.000, 102.024], ["M9", 41.000, 106.024], ["M9", 41.000, 110.024],
-  ["M9", 91.000, 94.024], ["M9", 91.000, 98.024], ["M9", 91.000, 102.024], ["M9", 91.000, 106.024], ["M9", 91.000, 110.024],
-  ["M9", 141.000, 94.024], ["M9", 141.000, 98.024], ["M9", 141.000, 102.024], ["M9", 141.000, 106.024], ["M9", 141.000, 110.024],
-  ["M9", 191.000, 94.024], ["M9", 191.000, 98.024], ["M9", 191.000, 102.024], ["M9", 191.000, 106.024], ["M9", 191.000, 110.024],
-  ["M9", 241.000, 94.024], ["M9", 241.000, 98.024], ["M9", 241.000, 102.024], ["M9", 241.000, 106.024], ["M9", 241.000, 110.024],
-  ["M9", 291.000, 94.024], ["M9", 291.000, 98.024], ["M9", 291.000, 102.024], ["M9", 291.000, 106.024], ["M9", 291.000, 110.024],
-  ["M9", 341.000, 94.024], ["M9", 341.000, 98.024], ["M9", 341.000, 102.024], ["M9", 341.000, 106.024], ["M9", 341.000, 110.024],
-  ["M9", 391.000, 94.024], ["M9", 391.000, 98.024], ["M9", 391.000, 102.024], ["M9", 391.000, 106.024], ["M9", 391.000, 110.024],
-  ["M9", 441.000, 94.024], ["M9", 441.000, 98.024], ["M9", 441.000, 102.024], ["M9", 441.000, 106.024], ["M9", 441.000, 110.024],
-  ["M9", 491.000, 94.024], ["M9", 491.000, 98.024], ["M9", 491.000, 102.024], ["M9", 491.000, 106.024], ["M9", 491.000, 110.024],
-  ["M9", 41.000, 144.024], ["M9", 41.000, 148.024], ["M9", 41.000, 152.024], ["M9", 41.000, 156.024], ["M9", 41.000, 160.024],
-  ["M9", 91.000, 144.024], ["M9", 91.000, 148.024], ["M9", 91.000, 152.024], ["M9", 91.000, 156.024], ["M9", 91.000, 160.024],
-  ["M9", 141.000, 144.024], ["M9", 141.000, 148.024], ["M9", 141.000, 152.024], ["M9", 141.000, 156.024], ["M9", 141.000, 160.024],
-  ["M9", 191.000, 144.024], ["M9", 191.000, 148.024], ["M9", 191.000, 152.024], ["M9", 191.000, 156.024], ["M9", 191.000, 160.024],
-  ["M9", 241.000, 144.024], ["M9", 241.000, 148.024], ["M9", 241.000, 152.024], ["M9", 241.000, 156.024], ["M9", 241.000, 160.024],
-  ["M9", 291.000, 144.024], ["M9", 291.000, 148.024], ["M9", 291.000, 152.024], ["M9", 291.000, 156.024], ["M9", 291.000, 160.024],
-  ["M9", 341.000, 144.024], ["M9", 341.000, 148.024], ["M9", 341.000, 152.024], ["M9", 341.000, 156.024], ["M9", 341.000, 160.024],
-  ["M9", 391.000, 144.024], ["M9", 391.000, 148.024], ["M9", 391.000, 152.024], ["M9", 391.000, 156.024], ["M9", 391.000, 160.024],
-  ["M9", 441.000, 144.024], ["M9", 441.000, 148.024], ["M9", 441.000, 152.024], ["M9", 441.000, 156.024], ["M9", 441.000, 160.024],
-  ["M9", 491.000, 144.024], ["M9", 491.000, 148.024], ["M9", 491.000, 152.024], ["M9", 491.000, 156.024], ["M9", 491.000, 160.024],
-  ["M9", 41.000, 194.024], ["M9", 41.000, 198.024], ["M9", 41.000, 202.024], ["M9", 41.000, 206.024], ["M9", 41.000, 210.024],
-  ["M9", 91.000, 194.024], ["M9", 91.000, 198.024], ["M9", 91.000, 202.024], ["M9", 91.000, 206.024], ["M9", 91.000, 210.024],
-  ["M9", 141.000, 194.024], ["M9", 141.000, 198.024], ["M9", 141.000, 202.024], ["M9", 141.000, 206.024], ["M9", 141.000, 210.024],
-  ["M9", 191.000, 194.024], ["M9", 191.000, 198.024], ["M9", 191.000, 202.024], ["M9", 191.000, 206.024], ["M9", 191.000, 210.024],
-  ["M9", 241.000, 194.024], ["M9", 241.000, 198.024], ["M9", 241.000, 202.024], ["M9", 241.000, 206.024], ["M9", 241.000, 210.024],
-  ["M9", 291.000, 194.024], ["M9", 291.000, 198.024], ["M9", 291.000, 202.024], ["M9", 291.000, 206.024], ["M9", 291.000, 210.024],
-  ["M9", 341.000, 194.024], ["M9", 341.000, 198.024], ["M9", 341.000, 202.024], ["M9", 341.000, 206.024], ["M9", 341.000, 210.024],
-  ["M9", 391.000, 194.024], ["M9", 391.000, 198.024], ["M9", 391.000, 202.024], ["M9", 391.000, 206.024], ["M9", 391.000, 210.024],
-  ["M9", 441.000, 194.024], ["M9", 441.000, 198.024], ["M9", 441.000, 202.024], ["M9", 441.000, 206.024], ["M9", 441.000, 210.024],
-  ["M9", 491.000, 194.024], ["M9", 491.000, 198.024], ["M9", 491.000, 202.024], ["M9", 491.000, 206.024], ["M9", 491.000, 210.024],
-  ["M9", 41.000, 244.024], ["M9", 41.000, 248.024], ["M9", 41.000, 252.024], ["M9", 41.000, 256.024], ["M9", 41.000, 260.024],
-  ["M9", 91.000, 244.024], ["M9", 91.000, 248.024], ["M9", 91.000, 252.024], ["M9", 91.000, 256.024], ["M9", 91.000, 260.024],
-  ["M9", 141.000, 244.024], ["M9", 141.000, 248.024], ["M9", 141.000, 252.024], ["M9", 141.000, 256.024], ["M9", 141.000, 260.024],
-  ["M9", 191.000, 244.024], ["M9", 191.000, 248.024], ["M9", 191.000, 252.024], ["M9", 191.000, 256.024], ["M9", 191.000, 260.024],
-  ["M9", 241.000, 244.024], ["M9", 241.000, 248.024], ["M9", 241.000, 252.024], ["M9", 241.000, 256.024], ["M9", 241.000, 260.024],
-  ["M9", 291.000, 244.024], ["M9", 291.000, 248.024], ["M9", 291.000, 252.024], ["M9", 291.000, 256.024], ["M9", 291.000, 260.024],
-  ["M9", 341.000, 244.024], ["M9", 341.000, 248.024], ["M9", 341.000, 252.024], ["M9", 341.000, 256.024], ["M9", 341.000, 260.024],
-  ["M9", 391.000, 244.024], ["M9", 391.000, 248.024], ["M9", 391.000, 252.024], ["M9", 391.000, 256.024], ["M9", 391.000, 260.024],
-  ["M9", 441.000, 244.024], ["M9", 441.000, 248.024], ["M9", 441.000, 252.024], ["M9", 441.000, 256.024], ["M9", 441.000, 260.024],
-  ["M9", 491.000, 244.024], ["M9", 491.000, 248.024], ["M9", 491.000, 252.024], ["M9", 491.000, 256.024], ["M9", 491.000, 260.024],
-  ["M9", 41.000, 294.024], ["M9", 41.000, 298.024], ["M9", 41.000, 302.024], ["M9", 41.000, 306.024], ["M9", 41.000, 310.024],
-  ["M9", 91.000, 294.024], ["M9", 91.000, 298.024], ["M9", 91.000, 302.024], ["M9", 91.000, 306.024], ["M9", 91.000, 310.024],
-  ["M9", 141.000, 294.024], ["M9", 141.000, 298.024], ["M9", 141.000, 302.024], ["M9", 141.000, 306.024], ["M9", 141.000, 310.024],
-  ["M9", 191.000, 294.024], ["M9", 191.000, 298.024], ["M9", 191.000, 302.024], ["M9", 191.000, 306.024], ["M9", 191.000, 310.024],
-  ["M9", 241.000, 294.024], ["M9", 241.000, 298.024], ["M9", 241.000, 302.024], ["M9", 241.000, 306.024], ["M9", 241.000, 310.024],
-  ["M9", 291.000, 294.024], ["M9", 291.000, 298.024], ["M9", 291.000, 302.024], ["M9", 291.000, 306.024], ["M9", 291.000, 310.024],
-  ["M9", 341.000, 294.024], ["M9", 341.000, 298.024], ["M9", 341.000, 302.024], ["M9", 341.000, 306.024], ["M9", 341.000, 310.024],
-  ["M9", 391.000, 294.024], ["M9", 391.000, 298.024], ["M9", 391.000, 302.024], ["M9", 391.000, 306.024], ["M9", 391.000, 310.024],
-  ["M9", 441.000, 294.024], ["M9", 441.000, 298.024], ["M9", 441.000, 302.024], ["M9", 441.000, 306.024], ["M9", 441.000, 310.024],
-  ["M9", 491.000, 294.024], ["M9", 491.000, 298.024], ["M9", 491.000, 302.024], ["M9", 491.000, 306.024], ["M9", 491.000, 310.024],
-  ["M9", 41.000, 344.024], ["M9", 41.000, 348.024], ["M9", 41.000, 352.024], ["M9", 41.000, 356.024], ["M9", 41.000, 360.024],
-  ["M9", 91.000, 344.024], ["M9", 91.000, 348.024], ["M9", 91.000, 352.024], ["M9", 91.000, 356.024], ["M9", 91.000, 360.024],
-  ["M9", 141.000, 344.024], ["M9", 141.000, 348.024], ["M9", 141.000, 352.024], ["M9", 141.000, 356.024], ["M9", 141.000, 360.024],
-  ["M9", 191.000, 344.024], ["M9", 191.000, 348.024], ["M9", 191.000, 352.024], ["M9", 191.000, 356.024], ["M9", 191.000, 360.024],
-  ["M9", 241.000, 344.024], ["M9", 241.000, 348.024], ["M9", 241.000, 352.024], ["M9", 241.000, 356.024], ["M9", 241.000, 360.024],
-  ["M9", 291.000, 344.024], ["M9", 291.000, 348.024], ["M9", 291.000, 352.024], ["M9", 291.000, 356.024], ["M9", 291.000, 360.024],
-  ["M9", 341.000, 344.024], ["M9", 341.000, 348.024], ["M9", 341.000, 352.024], ["M9", 341.000, 356.024], ["M9", 341.000, 360.024],
-  ["M9", 391.000, 344.024], ["M9", 391.000, 348.024], ["M9", 391.000, 352.024], ["M9", 391.000, 356.024], ["M9", 391.000, 360.024],
-  ["M9", 441.000, 344.024], ["M9", 441.000, 348.024], ["M9", 441.000, 352.024], ["M9", 441.000, 356.024], ["M9", 441.000, 360.024],
-  ["M9", 491.000, 344.024], ["M9", 491.000, 348.024], ["M9", 491.000, 352.024], ["M9", 491.000, 356.024], ["M9", 491.000, 360.024],
+  ["M9", 13.580, 44.024], ["M9", 13.580, 48.024], ["M9", 13.580, 52.024], ["M9", 13.580, 56.024], ["M9", 13.580, 60.024],
+  ["M9", 63.580, 44.024], ["M9", 63.580, 48.024], ["M9", 63.580, 52.024], ["M9", 63.580, 56.024], ["M9", 63.580, 60.024],
+  ["M9", 113.580, 44.024], ["M9", 113.580, 48.024], ["M9", 113.580, 52.024], ["M9", 113.580, 56.024], ["M9", 113.580, 60.024],
+  ["M9", 163.580, 44.024], ["M9", 163.580, 48.024], ["M9", 163.580, 52.024], ["M9", 163.580, 56.024], ["M9", 163.580, 60.024],
+  ["M9", 213.580, 44.024], ["M9", 213.580, 48.024], ["M9", 213.580, 52.024], ["M9", 213.580, 56.024], ["M9", 213.580, 60.024],
+  ["M9", 263.580, 44.024], ["M9", 263.580, 48.024], ["M9", 263.580, 52.024], ["M9", 263.580, 56.024], ["M9", 263.580, 60.024],
+  ["M9", 313.580, 44.024], ["M9", 313.580, 48.024], ["M9", 313.580, 52.024], ["M9", 313.580, 56.024], ["M9", 313.580, 60.024],
+  ["M9", 363.580, 44.024], ["M9", 363.580, 48.024], ["M9", 363.580, 52.024], ["M9", 363.580, 56.024], ["M9", 363.580, 60.024],
+  ["M9", 413.580, 44.024], ["M9", 413.580, 48.024], ["M9", 413.580, 52.024], ["M9", 413.580, 56.024], ["M9", 413.580, 60.024],
+  ["M9", 463.580, 44.024], ["M9", 463.580, 48.024], ["M9", 463.580, 52.024], ["M9", 463.580, 56.024], ["M9", 463.580, 60.024],
+  ["M9", 513.580, 44.024], ["M9", 513.580, 48.024], ["M9", 513.580, 52.024], ["M9", 513.580, 56.024], ["M9", 513.580, 60.024],
+  ["M9", 13.580, 94.024], ["M9", 13.580, 98.024], ["M9", 13.580, 102.024], ["M9", 13.580, 106.024], ["M9", 13.580, 110.024],
+  ["M9", 63.580, 94.024], ["M9", 63.580, 98.024], ["M9", 63.580, 102.024], ["M9", 63.580, 106.024], ["M9", 63.580, 110.024],
+  ["M9", 113.580, 94.024], ["M9", 113.580, 98.024], ["M9", 113.580, 102.024], ["M9", 113.580, 106.024], ["M9", 113.580, 110.024],
+  ["M9", 163.580, 94.024], ["M9", 163.580, 98.024], ["M9", 163.580, 102.024], ["M9", 163.580, 106.024], ["M9", 163.580, 110.024],
+  ["M9", 213.580, 94.024], ["M9", 213.580, 98.024], ["M9", 213.580, 102.024], ["M9", 213.580, 106.024], ["M9", 213.580, 110.024],
+  ["M9", 263.580, 94.024], ["M9", 263.580, 98.024], ["M9", 263.580, 102.024], ["M9", 263.580, 106.024], ["M9", 263.580, 110.024],
+  ["M9", 313.580, 94.024], ["M9", 313.580, 98.024], ["M9", 313.580, 102.024], ["M9", 313.580, 106.024], ["M9", 313.580, 110.024],
+  ["M9", 363.580, 94.024], ["M9", 363.580, 98.024], ["M9", 363.580, 102.024], ["M9", 363.580, 106.024], ["M9", 363.580, 110.024],
+  ["M9", 413.580, 94.024], ["M9", 413.580, 98.024], ["M9", 413.580, 102.024], ["M9", 413.580, 106.024], ["M9", 413.580, 110.024],
+  ["M9", 463.580, 94.024], ["M9", 463.580, 98.024], ["M9", 463.580, 102.024], ["M9", 463.580, 106.024], ["M9", 463.580, 110.024],
+  ["M9", 513.580, 94.024], ["M9", 513.580, 98.024], ["M9", 513.580, 102.024], ["M9", 513.580, 106.024], ["M9", 513.580, 110.024],
+  ["M9", 13.580, 144.024], ["M9", 13.580, 148.024], ["M9", 13.580, 152.024], ["M9", 13.580, 156.024], ["M9", 13.580, 160.024],
+  ["M9", 63.580, 144.024], ["M9", 63.580, 148.024], ["M9", 63.580, 152.024], ["M9", 63.580, 156.024], ["M9", 63.580, 160.024],
+  ["M9", 113.580, 144.024], ["M9", 113.580, 148.024], ["M9", 113.580, 152.024], ["M9", 113.580, 156.024], ["M9", 113.580, 160.024],
+  ["M9", 163.580, 144.024], ["M9", 163.580, 148.024], ["M9", 163.580, 152.024], ["M9", 163.580, 156.024], ["M9", 163.580, 160.024],
+  ["M9", 213.580, 144.024], ["M9", 213.580, 148.024], ["M9", 213.580, 152.024], ["M9", 213.580, 156.024], ["M9", 213.580, 160.024],
+  ["M9", 263.580, 144.024], ["M9", 263.580, 148.024], ["M9", 263.580, 152.024], ["M9", 263.580, 156.024], ["M9", 263.580, 160.024],
+  ["M9", 313.580, 144.024], ["M9", 313.580, 148.024], ["M9", 313.580, 152.024], ["M9", 313.580, 156.024], ["M9", 313.580, 160.024],
+  ["M9", 363.580, 144.024], ["M9", 363.580, 148.024], ["M9", 363.580, 152.024], ["M9", 363.580, 156.024], ["M9", 363.580, 160.024],
+  ["M9", 413.580, 144.024], ["M9", 413.580, 148.024], ["M9", 413.580, 152.024], ["M9", 413.580, 156.024], ["M9", 413.580, 160.024],
+  ["M9", 463.580, 144.024], ["M9", 463.580, 148.024], ["M9", 463.580, 152.024], ["M9", 463.580, 156.024], ["M9", 463.580, 160.024],
+  ["M9", 513.580, 144.024], ["M9", 513.580, 148.024], ["M9", 513.580, 152.024], ["M9", 513.580, 156.024], ["M9", 513.580, 160.024],
+  ["M9", 13.580, 194.024], ["M9", 13.580, 198.024], ["M9", 13.580, 202.024], ["M9", 13.580, 206.024], ["M9", 13.580, 210.024],
+  ["M9", 63.580, 194.024], ["M9", 63.580, 198.024], ["M9", 63.580, 202.024], ["M9", 63.580, 206.024], ["M9", 63.580, 210.024],
+  ["M9", 113.580, 194.024], ["M9", 113.580, 198.024], ["M9", 113.580, 202.024], ["M9", 113.580, 206.024], ["M9", 113.580, 210.024],
+  ["M9", 163.580, 194.024], ["M9", 163.580, 198.024], ["M9", 163.580, 202.024], ["M9", 163.580, 206.024], ["M9", 163.580, 210.024],
+  ["M9", 213.580, 194.024], ["M9", 213.580, 198.024], ["M9", 213.580, 202.024], ["M9", 213.580, 206.024], ["M9", 213.580, 210.024],
+  ["M9", 263.580, 194.024], ["M9", 263.580, 198.024], ["M9", 263.580, 202.024], ["M9", 263.580, 206.024], ["M9", 263.580, 210.024],
+  ["M9", 313.580, 194.024], ["M9", 313.580, 198.024], ["M9", 313.580, 202.024], ["M9", 313.580, 206.024], ["M9", 313.580, 210.024],
+  ["M9", 363.580, 194.024], ["M9", 363.580, 198.024], ["M9", 363.580, 202.024], ["M9", 363.580, 206.024], ["M9", 363.580, 210.024],
+  ["M9", 413.580, 194.024], ["M9", 413.580, 198.024], ["M9", 413.580, 202.024], ["M9", 413.580, 206.024], ["M9", 413.580, 210.024],
+  ["M9", 463.580, 194.024], ["M9", 463.580, 198.024], ["M9", 463.580, 202.024], ["M9", 463.580, 206.024], ["M9", 463.580, 210.024],
+  ["M9", 513.580, 194.024], ["M9", 513.580, 198.024], ["M9", 513.580, 202.024], ["M9", 513.580, 206.024], ["M9", 513.580, 210.024],
+  ["M9", 13.580, 244.024], ["M9", 13.580, 248.024], ["M9", 13.580, 252.024], ["M9", 13.580, 256.024], ["M9", 13.580, 260.024],
+  ["M9", 63.580, 244.024], ["M9", 63.580, 248.024], ["M9", 63.580, 252.024], ["M9", 63.580, 256.024], ["M9", 63.580, 260.024],
+  ["M9", 113.580, 244.024], ["M9", 113.580, 248.024], ["M9", 113.580, 252.024], ["M9", 113.580, 256.024], ["M9", 113.580, 260.024],
+  ["M9", 163.580, 244.024], ["M9", 163.580, 248.024], ["M9", 163.580, 252.024], ["M9", 163.580, 256.024], ["M9", 163.580, 260.024],
+  ["M9", 213.580, 244.024], ["M9", 213.580, 248.024], ["M9", 213.580, 252.024], ["M9", 213.580, 256.024], ["M9", 213.580, 260.024],
+  ["M9", 263.580, 244.024], ["M9", 263.580, 248.024], ["M9", 263.580, 252.024], ["M9", 263.580, 256.024], ["M9", 263.580, 260.024],
+  ["M9", 313.580, 244.024], ["M9", 313.580, 248.024], ["M9", 313.580, 252.024], ["M9", 313.580, 256.024], ["M9", 313.580, 260.024],
+  ["M9", 363.580, 244.024], ["M9", 363.580, 248.024], ["M9", 363.580, 252.024], ["M9", 363.580, 256.024], ["M9", 363.580, 260.024],
+  ["M9", 413.580, 244.024], ["M9", 413.580, 248.024], ["M9", 413.580, 252.024], ["M9", 413.580, 256.024], ["M9", 413.580, 260.024],
+  ["M9", 463.580, 244.024], ["M9", 463.580, 248.024], ["M9", 463.580, 252.024], ["M9", 463.580, 256.024], ["M9", 463.580, 260.024],
+  ["M9", 513.580, 244.024], ["M9", 513.580, 248.024], ["M9", 513.580, 252.024], ["M9", 513.580, 256.024], ["M9", 513.580, 260.024],
+  ["M9", 13.580, 294.024], ["M9", 13.580, 298.024], ["M9", 13.580, 302.024], ["M9", 13.580, 306.024], ["M9", 13.580, 310.024],
+  ["M9", 63.580, 294.024], ["M9", 63.580, 298.024], ["M9", 63.580, 302.024], ["M9", 63.580, 306.024], ["M9", 63.580, 310.024],
+  ["M9", 113.580, 294.024], ["M9", 113.580, 298.024], ["M9", 113.580, 302.024], ["M9", 113.580, 306.024], ["M9", 113.580, 310.024],
+  ["M9", 163.580, 294.024], ["M9", 163.580, 298.024], ["M9", 163.580, 302.024], ["M9", 163.580, 306.024], ["M9", 163.580, 310.024],
+  ["M9", 213.580, 294.024], ["M9", 213.580, 298.024], ["M9", 213.580, 302.024], ["M9", 213.580, 306.024], ["M9", 213.580, 310.024],
+  ["M9", 263.580, 294.024], ["M9", 263.580, 298.024], ["M9", 263.580, 302.024], ["M9", 263.580, 306.024], ["M9", 263.580, 310.024],
+  ["M9", 313.580, 294.024], ["M9", 313.580, 298.024], ["M9", 313.580, 302.024], ["M9", 313.580, 306.024], ["M9", 313.580, 310.024],
+  ["M9", 363.580, 294.024], ["M9", 363.580, 298.024], ["M9", 363.580, 302.024], ["M9", 363.580, 306.024], ["M9", 363.580, 310.024],
+  ["M9", 413.580, 294.024], ["M9", 413.580, 298.024], ["M9", 413.580, 302.024], ["M9", 413.580, 306.024], ["M9", 413.580, 310.024],
+  ["M9", 463.580, 294.024], ["M9", 463.580, 298.024], ["M9", 463.580, 302.024], ["M9", 463.580, 306.024], ["M9", 463.580, 310.024],
+  ["M9", 513.580, 294.024], ["M9", 513.580, 298.024], ["M9", 513.580, 302.024], ["M9", 513.580, 306.024], ["M9", 513.580, 310.024],
+  ["M9", 13.580, 344.024], ["M9", 13.580, 348.024], ["M9", 13.580, 352.024], ["M9", 13.580, 356.024], ["M9", 13.580, 360.024],
+  ["M9", 63.580, 344.024], ["M9", 63.580, 348.024], ["M9", 63.580, 352.024], ["M9", 63.580, 356.024], ["M9", 63.580, 360.024],
+  ["M9", 113.580, 344.024], ["M9", 113.580, 348.024], ["M9", 113.580, 352.024], ["M9", 113.580, 356.024], ["M9", 113.580, 360.024],
+  ["M9", 163.580, 344.024], ["M9", 163.580, 348.024], ["M9", 163.580, 352.024], ["M9", 163.580, 356.024], ["M9", 163.580, 360.024],
+  ["M9", 213.580, 344.024], ["M9", 213.580, 348.024], ["M9", 213.580, 352.024], ["M9", 213.580, 356.024], ["M9", 213.580, 360.024],
+  ["M9", 263.580, 344.024], ["M9", 263.580, 348.024], ["M9", 263.580, 352.024], ["M9", 263.580, 356.024], ["M9", 263.580, 360.024],
+  ["M9", 313.580, 344.024], ["M9", 313.580, 348.024], ["M9", 313.580, 352.024], ["M9", 313.580, 356.024], ["M9", 313.580, 360.024],
+  ["M9", 363.580, 344.024], ["M9", 363.580, 348.024], ["M9", 363.580, 352.024], ["M9", 363.580, 356.024], ["M9", 363.580, 360.024],
+  ["M9", 413.580, 344.024], ["M9", 413.580, 348.024], ["M9", 413.580, 352.024], ["M9", 413.580, 356.024], ["M9", 413.580, 360.024],
+  ["M9", 463.580, 344.024], ["M9", 463.580, 348.024], ["M9", 463.580, 352.024], ["M9", 463.580, 356.024], ["M9", 463.580, 360.024],
+  ["M9", 513.580, 344.024], ["M9", 513.580, 348.024], ["M9", 513.580, 352.024], ["M9", 513.580, 356.024], ["M9", 513.580, 360.024],
 ]
 
 # test mode
