@@ -128,8 +128,8 @@ some 9,000 pins, the cut kept the sign-off timer writing out that pin set for
 every path it reported, and the first two tries of this run had not finished
 timing after 45 minutes.
 
-The run passed 23 checks and failed three before it was stopped after an
-hour, with the kit's DRC deck 119 windows into the 451 of 10 um that it
+The run passed 22 checks, failed two and could not run one (IR) before it
+was stopped after an hour, with the kit's DRC deck 119 windows into the 451 of 10 um that it
 draws on this die (a fifth of them); the windows run at about a minute each,
 five at a time. Excerpt of its report::
 
