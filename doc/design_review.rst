@@ -151,8 +151,11 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
      - Each engine's power, SRAMs included, is taken from the engine's own
        workload run and applied at its M6 supply pins in the top's IR
        analysis; a hardened block that draws nothing fails the run.
-     - The top's sign-off ``ir`` check and the PLL pin IR script. Open: the
-       top has no sign-off run yet.
+     - The top's sign-off ``ir`` check and the PLL pin IR script. Open: on
+       the ECO layout the drop is 12.3% on VDD and 13.9% on VSS at the
+       engines against 2%, and 1.50% and 2.76% at the PLL's pins against 1%,
+       since the engines' M6 straps reach the top's mesh through too few
+       stacks (listed in signoff/pending).
    * - R2-3
      - A fabric reset during an AHB data phase loses the transfer and answers
        OKAY.

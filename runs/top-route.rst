@@ -208,3 +208,22 @@ forwarded clock and the PLL's LOCK into its synchronizer), insertion at most
 512.7 ps against 650 ps, skew 116.45 ps against 120 ps. The latest sinks are
 the refill engine's write queue, the earliest the refill engine's line
 buffer at 396.2 ps.
+
+IR and the PLL's pins
+---------------------
+
+With the bumps on the straps (``signoff run signoff/scu.toml --only
+ir,bench,goals``, out folder build/signoff/scu-ir), IR fails on the design::
+
+    FAIL  ir           0 of 2 items passed, 1003 s
+            fail drop/VDD: 12.317 % (at most 2), 86.2 mV at u_engine_1 (409.998, 351.423)
+            fail drop/VSS: 13.874 % (at most 2), 97.1 mV at u_engine_2 (137.994, 56.193)
+    PASS  goals        2 of 2 items passed, 0 s
+
+The worst drop lies inside the engines, which draw 65.2 mW each through the
+stacks that the top's engine grid puts between their M6 straps and the M9
+mesh. ``make check-pll-top`` on the same run passes the keep-out, the
+blockages and the wires over the PLL, and reads 9.48 mV (1.50%) at
+``u_pll/VDD`` and 17.36 mV (2.76%) at ``u_pll/VSS`` against 6.30 mV. Both
+stand in signoff/pending; a denser engine grid at the top is the fix, and
+has not been run.

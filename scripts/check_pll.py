@@ -48,7 +48,8 @@ class PllReport(Report):
         else:
             code, verdict = PASS, "pass"
         print(f"  verdict: {verdict} (exit {code})", flush=True)
-        print(f"{self.title}: {self.passed} passed, {self.failed + self.cannot} failed", flush=True)
+        listed = f", {self.listed} listed misses" if self.listed else ""
+        print(f"{self.title}: {self.passed} passed, {self.failed + self.cannot} failed{listed}", flush=True)
         return code
 
 
@@ -874,9 +875,15 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block in the layout")
     parser.add_argument("--pll-lef", default=str(ROOT / "views/pll/analog_pll.lef"))
     parser.add_argument("--targets", default=str(ROOT / "scripts/pll_targets.toml"))
+    parser.add_argument("--pending", default=str(ROOT / "signoff/pending"),
+                        help="list of known misses, rows pll_ITEM, or none")
     args = parser.parse_args()
 
     report = PllReport("pll keep-out and supply")
+    try:
+        report.use_pending(args.pending, "pll_")
+    except CannotRun as error:
+        report.cannot_run("pending", str(error))
     try:
         with open(need_file(args.targets), "rb") as stream:
             targets = tomllib.load(stream)

@@ -255,7 +255,7 @@ def main():
         def_path = folder / "scu.def"
         if layout is not None:
             def_path.write_text(layout.text())
-        command = [sys.executable, str(CHECK), str(def_path), "--lef", str(engine)]
+        command = [sys.executable, str(CHECK), str(def_path), "--lef", str(engine), "--pending", "none"]
         if voltages is not None:
             command += ["--signoff-run", str(voltage_files(folder / "signoff", **voltages))]
         result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT)

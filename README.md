@@ -11,55 +11,86 @@ AHB-Lite register port on the fabric clock, the analog team's PLL with a
 glitch-free core clock switch, and two flop stations of a neighbour's 528-bit
 ring bus. The design has 32 SRAM macros as placed.
 
+![Routed top level](doc/images/scu.png)
+
+*The routed top `scu` after its ECO (run top-route-2), with the four engines
+as their abstracts, the banks beside the crossbar in the spine and the PLL at
+the spine's south-west.*
+
 ![Routed engine partition](doc/images/scu_engine.png)
 
-*The routed `scu_engine` (run engine-route-1).*
+*The routed `scu_engine` (run engine-signoff-2).*
 
 ## Status
 
-The engine partition is routed and its whole sign-off run passed every check
-(run engine-record, whose figures are recorded in runs/signoff.csv); the top level is placed and global-routed, with setup still missed. The
-design is **not signed off**. Figures come from the runs named, whose commits
-are in [runs/runs.csv](runs/runs.csv); the engine's RTL has not changed since
-commit 818ee0b, on which its sign-off run was made.
+Both levels are placed, routed, through their ECO stage and streamed to GDS
+at full size. The engine partition's whole sign-off run passes every check
+(**SIGNOFF PASS**, run engine-signoff-2). The top level's sign-off checks have run
+on its routed layout after the ECO, in a whole run stopped for time and in
+runs of their own for the rest. Two checks fail, the clock slew at 23
+register pins and the static IR drop at the engines (both listed), and its
+DRC had not finished when these figures were taken. The design as a whole is
+**not signed off**. The RTL is
+frozen at commit 6981411 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
+Figures come from the runs named, whose commits are in
+[runs/runs.csv](runs/runs.csv) and whose records are in [runs/](runs/); the
+figures below are from commit 27ae543 and the runs named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Engine cells at synthesis (`LANES` = 6) | nearest 68,000 | 70,513 | engine-synth-2 |
-| Engine setup slack, SS, sign-off | >= 0 | +13.7 ps | engine-eco-1 (sign-off) |
-| Engine hold slack, FF, sign-off | >= 0 | +1.3 ps | engine-eco-1 (sign-off) |
-| Engine router and DRC markers | 0 | 0 and 0 | engine-eco-1 (sign-off) |
-| Engine static IR drop, VDD | <= 1.0% | 0.57% (estimate: SRAM power from Liberty) | engine-eco-1 (sign-off) |
-| Engine power, workload, TT | | 65.7 mW, 40.3 mW of it in SRAMs (estimate) | engine-eco-1 (sign-off) |
-| Engine utilization at the start | 63% | 64.6% placed, 69.8% routed | engine-place-6, engine-eco-1 |
-| Engine match rate, workload | >= 990 permille | 1000 permille | engine bench, run test=workload |
-| Engine sign-off | every check passes | 28 checks passed; the record row was then taken off the pending list | engine-record |
-| Top cells at synthesis | <= 56,000 ceiling | 31,244 | top-synth (runs/top-place.rst) |
-| Top setup slack, SS | within 5% (-43 ps) at placement | -199.0 ps after global route; -336.4 ps at placement when CI rebuilt commit 5b8afcc | top-15; CI run |
-| Top global route overflow | 0 | 0, worst spine cut 61.3% of its tracks | top-15 |
+| Engine cells at synthesis (`LANES` = 6) | nearest 68,000 | 71,166 | engine-signoff-2 (size) |
+| Engine setup slack, SS, sign-off | >= 0 | +18.6 ps | engine-signoff-2 |
+| Engine hold slack, FF, sign-off | >= 0 | +2.2 ps | engine-signoff-2 |
+| Engine router and DRC markers | 0 | 0 and 0 | engine-signoff-2 |
+| Engine static IR drop, VDD | <= 1.0% | 0.49% (SRAM power from Liberty) | engine-signoff-2 |
+| Engine power, workload, TT | | 65.2 mW, 40.3 mW of it in SRAMs (estimate) | engine-signoff-2 |
+| Engine outline and utilization | 63% at the start | die 260 x 103 um, core 1.08 um inside; 64.6% placed, 69.3% routed | engine-place-6, engine-signoff-2 |
+| Top cells at synthesis | <= 56,000 | 31,484 | top-20 |
+| Top outline | | die 548 x 408 um, core 1.08 um inside | top-20 |
+| Top setup slack, SS | >= 0 at sign-off; -43 ps at placement | +23.8 ps at sign-off; -172.6 ps at placement (AXI port wires before the tree, listed) | top sign-off (runs/top-route.rst); top-20 |
+| Top hold slack, FF | >= 0 | +1.5 ps at sign-off | top sign-off |
+| Top static IR drop, VDD and VSS | <= 2.0% | 12.3% and 13.9% at the engines (listed) | top sign-off, IR run |
+| PLL pin IR drop, VDD and VSS | <= 1% | 1.50% and 2.76% (listed) | check-pll-top on the IR run |
+| Top global route overflow | 0 | 0, worst spine cut 58.6% of its tracks | top-20 |
+| Clock insertion from CLKOUT, all sinks of both levels | <= 650 ps | 512.7 ps at SS | flat timing on the sign-off runs |
+| Clock skew from CLKOUT, all sinks of both levels | <= 120 ps | 116.5 ps at SS, with the derates | flat timing on the sign-off runs |
+| Flat setup and hold, both levels | >= 0 | setup +12.6 ps at SS, hold +1.6 ps at FF | flat timing on the sign-off runs |
 | Match rate over four engines | >= 990 permille | 1000 permille | top bench, run test=workload |
 | Crossbar read latency, worst pair | <= 7 cycles | 5 cycles | top bench, run test=latency |
-| Clock insertion and skew from CLKOUT | <= 650 ps, <= 120 ps | up to 676 ps, skew over 120 ps (global routes) | top-15 |
 | SLVT share | <= 32% | 0% at both levels | check-slvt on placed layouts |
-| Coverage, lines and branches | >= 90% | engine 100% and 99.2%, top 98.9% and 97.8% | sign-off coverage |
-| Mutants caught, all and control | 26 of 30, 14 of 20 | engine 30 and 20, top 30 and 19 | sign-off mutants |
+| Coverage, lines and branches | >= 90% | engine 100% and 99.2%, top 98.9% and 98.2% | CI, coverage-engine and coverage-top |
+| Mutants caught, all and control | 85% and 70% | engine 30/30 and 20/20, top 30/30 and 19/20 | CI, mutants-engine and mutants-top |
 
-Closed: both benches with mutants and coverage, the engine's layout through
-GDS with a whole sign-off run (timing, routing, DRC, LVS, equivalence,
-crossings, IR, power), the floorplan, scan, SLVT, reset and scan-shift checks,
-and the design review's tests for DR-1 to DR-8 and R2-1 and R2-3.
+Closed: both benches with coverage and mutants; the engine's layout through
+GDS with a whole sign-off run; the top's layout through routing, its ECO and
+GDS with the engine's layout merged in; the proof of both routed netlists
+against the RTL; the floorplan, scan, SLVT, reset, scan-shift and spine-track
+checks; the RTL freeze; and the design review's tests and runs for DR-1 to
+DR-11 and R2-1 to R2-4.
 
-Open, each listed in [signoff/pending](signoff/pending) where a check sees it:
+Open, each listed in [signoff/pending](signoff/pending) where a check sees
+it:
 
-- the top's setup (-199.0 ps after global route in top-15; mostly axi_wready
-  into the refill engine's wide enables, about 330 ps of logic after a 300 ps
-  budget, and register paths into the engines), its clock tree against the 650 ps and
-  120 ps caps (DR-12), detailed routing, GDS and a whole sign-off run, and with
-  them the PLL keep-out over wires and the PLL pin IR drop (R2-2);
-- flat timing across both levels on routed parasitics;
-- a whole engine sign-off run that compares against the recorded figures;
-- the spine track count of the specification, derived for 120 um, has not been
-  redone for the 190 um spine that global route needed (DR-9).
+- the top's clock slew at TT, 64.6 ps against 60 ps at 23 register clock pins
+  on one leaf of the tree (the refill engine's write queue); the fix, a
+  stronger leaf or a sink-slew bound in the tree builder, has not been run;
+- the top's sign-off has not run as one whole run: the first whole run on
+  the final layout finished 25 of its checks in an hour and was stopped
+  for time while the kit's DRC deck worked through its 451 windows; the rest
+  (DRC, IR, mutants, levels, goals, record) and the crossing check, whose
+  configuration was corrected, ran as runs of their own on the same layout
+  (runs/top-route.rst gives each); the DRC run had checked 266 of its 451
+  windows when this was written;
+- the top's placed slack before the tree, -172.6 ps against -43 ps, all on
+  the AXI port wires, which the routed layout meets (listed);
+- the top's figures are not recorded in runs/signoff.csv, since its run is
+  not clean (listed);
+- the static IR drop of the top, 12.3% on VDD and 13.9% on VSS at the
+  engines against 2%: the engines' M6 supply straps reach the top's M9 mesh
+  through too few stacks; with it the PLL's pin drop, 1.50% and 2.76% against
+  1% (both listed; R2-2);
+- issue-level items of the plan that stay open: the top's locked AXI port
+  budget has no `against = "pin"`.
 
 ## Documents
 
