@@ -65,8 +65,9 @@ Closed: both benches with coverage and mutants; the engine's layout through
 GDS with a whole sign-off run; the top's layout through routing, its ECO and
 GDS with the engine's layout merged in; the proof of both routed netlists
 against the RTL; the floorplan, scan, SLVT, reset, scan-shift and spine-track
-checks; the RTL freeze; and the design review's tests and runs for DR-1 to
-DR-11 and R2-1 to R2-4.
+checks; flat timing, insertion and skew across both levels; the RTL freeze;
+and the design review's tests and runs for DR-1 to DR-12, R2-1, R2-3 and
+R2-4.
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees
 it:
@@ -89,8 +90,9 @@ it:
   engines against 2%: the engines' M6 supply straps reach the top's M9 mesh
   through too few stacks; with it the PLL's pin drop, 1.50% and 2.76% against
   1% (both listed; R2-2);
-- issue-level items of the plan that stay open: the top's locked AXI port
-  budget has no `against = "pin"`.
+- the top's locked AXI port budget has no `against = "pin"`, while the
+  specification times the AXI interface against the forwarded clock at its
+  pin; the top's sign-off meets the budget as it stands.
 
 ## Documents
 
