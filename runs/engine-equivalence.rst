@@ -63,7 +63,7 @@ The first routed run stopped before the proof. The script removes the scan
 outputs from its copy of the netlist with ``flow/scripts/drop_outputs.py``,
 which it looked for relative to its own working folder and so never found.
 The synthesis target had never removed a port and did not show it. The
-script now finds the helper from its own location, checks every input before
+script now finds drop_outputs.py from its own location, checks every input before
 it starts, starts each run from an empty folder and bounds the proof with a
 time-out beside the checker's own budget.
 
