@@ -121,6 +121,10 @@ TOP_ECO = $(TOP)/results/asap7/scu/eco
 TOP_ECO_REPORTS = $(TOP)/reports/asap7/scu/eco
 TOP_HOLD_MARGIN_PS = 6
 TOP_CLOCK_DELAY_PINS = scan_lockup_9_ref_clk/CLK
+# Clock slew bound of the leaf report (make clock-slew-top): sign-off's
+# extraction read 64.6 ps against its limit of 60 where the flow's read 60.2,
+# so the report names every leaf within 7% of the limit.
+TOP_LEAF_SLEW_PS = 55
 $(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/top_eco.tcl flow/backend.mk $(ENGINE_SHIFT_VIEWS)/scu_engine_ss.lib
 	@mkdir -p $(TOP_ECO) $(TOP_ECO_REPORTS)
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
@@ -171,6 +175,14 @@ signoff-top-timing: final-top final-engine
 
 # timing of the routed top after its ECO on its extracted parasitics, in
 # both modes
+# clock slew of each leaf of the routed top, before the ECO
+.PHONY: clock-slew-top
+clock-slew-top: $(TOP_RESULTS)/6_final.odb
+	LEAF_LIBS="$(call orfs_var,scu,TC_LIB_FILES)" LEAF_DB=$< LEAF_SPEF=$(TOP_RESULTS)/6_final.spef \
+	LEAF_SDC=$(SCU_ROOT)/constraints/scu_func.sdc LEAF_SLEW_PS=$(TOP_LEAF_SLEW_PS) LEAF_REPORT=$(TOP)/clock_leaf_slew.txt \
+	$(LAYOUT_EXE) -exit flow/scripts/clock_leaf_slew.tcl > $(TOP)/clock_leaf_slew.log 2>&1 || (tail -20 $(TOP)/clock_leaf_slew.log; exit 1)
+	@cat $(TOP)/clock_leaf_slew.txt
+
 .PHONY: timing-top-final eco-top
 eco-top: $(TOP_ECO)/6_final.odb
 timing-top-final: $(TOP_ECO)/6_final.odb $(ENGINE_SHIFT_VIEWS)/scu_engine_ss.lib

@@ -227,3 +227,71 @@ blockages and the wires over the PLL, and reads 9.48 mV (1.50%) at
 ``u_pll/VDD`` and 17.36 mV (2.76%) at ``u_pll/VSS`` against 6.30 mV. Both
 stand in signoff/pending; a denser engine grid at the top is the fix, and
 has not been run.
+
+IR drop: where it lies, and a trial grid
+----------------------------------------
+
+The top's IR check takes each engine's power from the engine's own sign-off
+run when that run's folder is present, and none when it is not: on a fresh
+build folder (``--only ir``, out folder build/signoff/scu-ir) the engines
+drew nothing and the check read 4.14% on VDD (29 mV at
+``clkbuf_10_19__f_net904``, 354.0, 247.1, in the spine) and 4.75% on VSS.
+signoff/scu.toml now gives ``macro_mw.scu_engine = 65.2``, the engine's
+power in engine-signoff-2, so the figure no longer hangs on that folder.
+With it (out folder build/signoff/scu-ir2) VDD read 12.31% again, at
+``u_engine_1``.
+
+Read from that run's voltage and current files: the check places each
+engine's own node at its centre, on an M6 strap. Engines 1 and 3 read 0.614 V
+there and engines 0 and 2 0.694 V, since the centre of engines 0 and 2 lies
+under an M9 VDD strap and that of engines 1 and 3 lies 21 um from one. The
+current runs along the engines' M6 straps to the stacks at the M9 crossings
+(0.19 A of summed segment current on M6 in engine 1, against 0.044 A in
+engine 0). The top's cells alone, without the engines, drop 4.1% to 4.8%.
+
+Trials on the same RTL, each changing the one setting named, none of them
+taken into the flow:
+
+=====================================================  =============  =============  ===========================
+Change                                                 Setup, GR      Setup, final   IR, VDD
+=====================================================  =============  =============  ===========================
+as built (top-route-2 rebuilt)                         -12.2 ps       +19.2 ps       12.31% at u_engine_1
+M5 straps at 5.4 um in place of 10.8 um                -71.3 ps       not routed     not run
+M7 straps over the engines at 10.8 um, joined to M6    -27.9 ps       -3.6 ps        9.06%, all four engines
+and to M8, in place of the M6-to-M9 stacks                                           0.637 to 0.650 V
+the same at 21.6 um                                    -47.0 ps       not routed     not run
+=====================================================  =============  =============  ===========================
+
+Setup is the flow's own, func mode at SS; the route gate refuses detailed
+routing below -42.6 ps. The M5 trial overflowed 302 gcell edges (crossbar
+wires to the banks detoured by 1.36); the M7 trials lost their margin on the
+AXI write data outputs, whose wires cross the north engines on M7 (detour
+2.4 to 2.7). With the M7 straps the drop moves into the M8 and M9 mesh: the
+engines' nodes all lie between 0.637 and 0.650 V. Straps on M8 and M9 may be
+at most 2 um wide (the deck's M8.W.5 and M9.W.5), so a lower drop needs more
+M8 and M9 straps, not wider ones; that grid has not been run.
+
+Clock slew at the refill engine's leaves
+----------------------------------------
+
+``make clock-slew-top`` (flow/scripts/clock_leaf_slew.tcl) lists the tree's
+leaves whose worst register clock pin slew at TT, on the flow's extraction of
+the routed top before the ECO, is above 55 ps. On the layout as built it
+names six leaves, the worst 60.2 ps (``clknet_leaf_174_net904``, a BUFx12f
+driving 23 flops of the refill engine's write queue), where sign-off read
+64.6 ps against 60 ps. The leaf buffers stand at a corner of their clusters
+in the refill engine's dense block of 2,560 line and queue flops: leaf 174's
+buffer at (296.1, 246.0) drives flops up to (329.4, 296.2).
+
+Trials, none of them taken into the flow:
+
+* a stronger leaf buffer, tried on the routed database in the timer: BUFx16f
+  58.0 ps, BUFx24 57.0 ps; the leaf wire, not the driver, sets the slew;
+* the ECO stage splitting the ten leaves above 53 ps, a second buffer taking
+  the far half of each: the worst rose to 68.2 ps, on leaf 255, whose input
+  slew went from 65.6 to 93.0 ps as its branch net took the new buffers'
+  loads and was routed again;
+* ``-max_sink_slew 60`` for the tree builder: it built leaves of 32 to 35
+  flops, the worst at 91.4 ps, and global-route setup fell to -23.2 ps.
+
+The miss stays listed in signoff/pending.

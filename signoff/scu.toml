@@ -105,6 +105,9 @@ uncertainty_ns = [0.008, 0.025]
 # rail, so it feeds five points along that strap across the pad. The engines
 # draw the power of their own runs.
 [power]
+# each engine draws the power of its own sign-off run (engine-signoff-2 in
+# runs/signoff.csv), so that the top's drop does not hang on that run's folder
+macro_mw.scu_engine = 65.2
 sources.VDD = [
   ["M9", 38.580, 19.024], ["M9", 38.580, 23.024], ["M9", 38.580, 27.024], ["M9", 38.580, 31.024], ["M9", 38.580, 35.024],
   ["M9", 88.580, 19.024], ["M9", 88.580, 23.024], ["M9", 88.580, 27.024], ["M9", 88.580, 31.024], ["M9", 88.580, 35.024],
