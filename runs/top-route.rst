@@ -260,6 +260,7 @@ M5 straps at 5.4 um in place of 10.8 um                -71.3 ps       not routed
 M7 straps over the engines at 10.8 um, joined to M6    -27.9 ps       -3.6 ps        9.06%, all four engines
 and to M8, in place of the M6-to-M9 stacks                                           0.637 to 0.650 V
 the same at 21.6 um                                    -47.0 ps       not routed     not run
+a second M8 and M9 strap of each net between those     -47.1 ps       not routed     not run
 =====================================================  =============  =============  ===========================
 
 Setup is the flow's own, func mode at SS; the route gate refuses detailed
@@ -269,7 +270,11 @@ AXI write data outputs, whose wires cross the north engines on M7 (detour
 2.4 to 2.7). With the M7 straps the drop moves into the M8 and M9 mesh: the
 engines' nodes all lie between 0.637 and 0.650 V. Straps on M8 and M9 may be
 at most 2 um wide (the deck's M8.W.5 and M9.W.5), so a lower drop needs more
-M8 and M9 straps, not wider ones; that grid has not been run.
+M8 and M9 straps, not wider ones. Doubling them (the last row) doubled the
+stacks from the spine's M5 straps up to M8, which pass through the routing
+layers M6 and M7: global route then overflowed 335 gcell edges. A grid that
+feeds the engines from a denser mesh while keeping the spine's stacks as
+they are has not been run.
 
 Clock slew at the refill engine's leaves
 ----------------------------------------
