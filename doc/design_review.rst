@@ -148,14 +148,18 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
      - The top's IR analysis has no load for the four engines, so the M8 and
        M9 mesh and the PLL pins could pass with a third of the real current.
      - serious
-     - Each engine's power, SRAMs included, is taken from the engine's own
-       workload run and applied at its M6 supply pins in the top's IR
-       analysis; a hardened block that draws nothing fails the run.
-     - The top's sign-off ``ir`` check and the PLL pin IR script. Open: on
-       the ECO layout the drop is 12.3% on VDD and 13.9% on VSS at the
-       engines against 2%, and 1.50% and 2.76% at the PLL's pins against 1%,
-       since the engines' M6 straps reach the top's mesh through too few
-       stacks (listed in signoff/pending).
+     - Each engine's power, SRAMs included, is that of the engine's own
+       sign-off run (65.2 mW), set as ``macro_mw`` in the top's sign-off
+       configuration, so that the top's IR analysis loads every engine
+       whether or not the engine's run folder is present.
+     - The top's sign-off ``ir`` check and the PLL pin IR script. Open: in
+       top-signoff-1 the drop is 12.3% on VDD and 13.9% on VSS at the
+       engines against 2%, and 1.50% and 2.76% at the PLL's pins against 1%.
+       The engines' current runs along their M6 straps to stacks 50 um apart
+       and through an M8 and M9 mesh of 1.6 um straps; without the engines'
+       load the check read 4.1%, with it 12.3% (listed in signoff/pending;
+       trials in the run record *Top level: clock tree, routing and
+       sign-off*).
    * - R2-3
      - A fabric reset during an AHB data phase loses the transfer and answers
        OKAY.

@@ -6,7 +6,7 @@
 BACKEND = $(SCU_ROOT)/build/backend
 ENGINE_FINAL_DEF = $(ENGINE)/final.def
 ENGINE_FINAL_GDS = $(ENGINE)/final.gds
-ENGINE_SIGNOFF_OUT ?= $(BACKEND)/signoff
+ENGINE_SIGNOFF_OUT ?= $(SCU_ROOT)/build/signoff/scu_engine
 ENGINE_PICTURE = $(SCU_ROOT)/doc/images/scu_engine.png
 ENGINE_SRAM_VIEWS = fakeram_256x64 fakeram_256x128 fakeram7_64x256
 ENGINE_LOGS = $(ENGINE)/logs/asap7/scu_engine/base

@@ -233,3 +233,22 @@ Excerpt of the run's report::
 The rtl check proves all but 64 of 39,696 compare points and covers those
 (bits of ``u_chunk_loader.drain_data``) by 20,000 random cycles. The engine's
 views for the top are written from this layout.
+
+engine-signoff-3: the same layout, rebuilt
+------------------------------------------
+
+The build folder was emptied and ``make final-engine`` rebuilt the engine
+from the committed files (commit b37ba9e; its DEF and views are the same,
+byte for byte, as a second rebuild in another folder gave). A whole run,
+``signoff run signoff/scu_engine.toml -j 4``, compared its figures with those
+recorded from engine-signoff-2::
+
+    PASS  slack        36 of 36 items passed, 994 s
+    PASS  ir           2 of 2 items passed, 1752 s
+    PASS  drc          3 of 3 items passed, 2883 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS scu_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +18.6 ps at SS, hold +2.2 ps at FF and 65.2 mW, as in engine-signoff-2.
+The top's run takes the engine's sign-off from this run's folder
+(build/signoff/scu_engine).

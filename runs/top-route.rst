@@ -300,3 +300,75 @@ Trials, none of them taken into the flow:
   flops, the worst at 91.4 ps, and global-route setup fell to -23.2 ps.
 
 The miss stays listed in signoff/pending.
+
+top-signoff-1: the whole sign-off run
+-------------------------------------
+
+The build folder was emptied and ``make final-top`` rebuilt the top on the
+engine of engine-signoff-3 (commit b37ba9e). The layout is the one of
+top-route-2: the flow's timing after the ECO, flat timing and the PLL check
+read the same figures as before. ``signoff run signoff/scu.toml -j 10``
+then ran every check in 75 minutes, started while the engine's own whole run
+(engine-signoff-3) was still going. Excerpt of its report::
+
+    PASS  crossings    21 of 21 items passed, 171 s
+    PASS  equiv        6 of 6 items passed, 240 s
+    PASS  bench        14 of 14 items passed, 573 s
+    PASS  electrical   13 of 13 items passed, 864 s
+    PASS  slack        45 of 45 items passed, 872 s
+    PASS  power        4 of 4 items passed, 1121 s
+    PASS  gatesim      20 of 20 items passed, 1151 s
+    PASS  rtl          7 of 7 items passed, 1345 s
+    PASS  mutants      2 of 2 items passed, 1724 s
+    PASS  lvs          7 of 7 items passed, 1739 s
+    OPEN  ir           0 of 2 items passed, 1841 s
+            fail drop/VDD: 12.311 % (at most 2), 86.2 mV at u_engine_1 (409.998, 351.423)
+            fail drop/VSS: 13.867 % (at most 2), 97.1 mV at u_engine_2 (137.994, 56.193)
+    PASS  routing      6 of 6 items passed, 2132 s
+    OPEN  clocks       23 of 25 items passed, 3272 s
+            fail slew/func/TT: 64.636 ps (at most 60), u_refill_engine.write_queue_data[1][228]$_DFFE_PP_/CLK; 23 of 9002 pins over
+            fail slew/shift/TT: 64.636 ps (at most 60), u_refill_engine.write_queue_data[1][228]$_DFFE_PP_/CLK; 23 of 9002 pins over
+    PASS  sdc          21 of 21 items passed, 3274 s
+    FAIL  drc          3 of 6 items passed, 4500 s
+            fail rule/M6.W.2: 336 of 'Max. vertical width of M6 : 640nm' at (249.78, 166.08) in scu, ...
+            fail rule/M7.W.2: 102 of 'Max. horizontal width of M7 : 640nm' at (338.58, 400.02) in scu, ...
+            fail rule/V6.S.1-2-3: 1260 of 'Min. spacing between V6 : 45nm' at (338.74, 399.91) in scu, ...
+            note: the deck ran on 451 of the die's 2255 windows; --seed draws others
+    FAIL  levels       0 of 1 items passed, 0 s
+            fail scu_engine: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  goals        2 of 2 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL scu (not signed off): 25 passed; failed: drc, levels; open: ir, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +23.8 ps at SS and hold +1.5 ps at FF, 328.3 mW, as in the runs of the
+same layout before. The clock slew and IR misses are those listed before.
+
+levels failed because the run began before the engine's own run had written
+its verdict: ``signoff run signoff/scu.toml --only levels`` afterwards (out
+folder build/signoff/scu-levels) passed 1 of 1. A top run is to start once
+the engine's has ended.
+
+DRC is new, since no earlier run of this layout had finished the deck. The
+markers lie in the power grid's via stacks, as the stacks' via definitions
+in the routed database show:
+
+* M6.W.2: the 985 stacks from the top's M5 straps to its M8 straps use a V6
+  via of 0.12 by 1.6 um (20 rows, ``via6_7_120_1600_20_1_78_78``), whose M6
+  pad is as tall as the M8 strap is wide, against the deck's 0.64 um;
+* M7.W.2: the 798 stacks from the engines' M6 straps to the M9 straps use a
+  V6 via of 1.6 by 0.288 um (5 columns, ``via6_7_1600_288_4_5_322_78``),
+  whose M7 pad is as wide as the M9 strap;
+* V6.S.1-2-3: markers in pairs 0.32 um apart at those same engine stacks.
+
+The deck ran on a fifth of the die's windows, so the counts are a sample.
+Limiting the via rows and columns of those two connects (``-max_rows``,
+``-max_columns`` of add_pdn_connect) and a wider V6 cut pitch in the engine
+stacks is the fix; it changes the grid under the routing and has not been
+run. The three rules stand in signoff/pending.
+
+Flat timing on this run and engine-signoff-3 (``make flat-timing
+FLAT_TOP_RUN=build/signoff/scu FLAT_ENGINE_RUN=build/signoff/scu_engine``):
+setup +12.59 ps at SS, hold +1.58 ps at FF, insertion 512.70 ps and skew
+116.45 ps at SS, every item passing. ``make check-pll-top`` on it: keep-out,
+blockages and wires pass; the pin drop, 1.50% on VDD and 2.76% on VSS,
+stays listed.

@@ -14,7 +14,7 @@ FLAT_TIMER ?= $(LAYOUT_EXE)
 FLAT_JOBS ?= 2
 
 # engine files, from its sign-off run or else from its flow
-FLAT_ENGINE_RUN ?= $(or $(ENGINE_SIGNOFF_OUT),$(SCU_ROOT)/build/backend/signoff)
+FLAT_ENGINE_RUN ?= $(or $(ENGINE_SIGNOFF_OUT),$(SCU_ROOT)/build/signoff/scu_engine)
 FLAT_ENGINE_FLOW ?= $(SCU_ROOT)/build/flow/scu_engine/results/asap7/scu_engine/base
 ifneq ($(wildcard $(FLAT_ENGINE_RUN)/layout/final.v),)
 FLAT_ENGINE_NETLIST ?= $(FLAT_ENGINE_RUN)/layout/final.v

@@ -13,7 +13,7 @@ ring bus. The design has 32 SRAM macros as placed.
 
 ![Routed top level](doc/images/scu.png)
 
-*The routed top `scu` after its ECO (run top-route-2), with the four engines
+*The routed top `scu` after its ECO (run top-route-2, the layout of top-signoff-1), with the four engines
 as their abstracts, the banks beside the crossbar in the spine and the PLL at
 the spine's south-west.*
 
@@ -24,37 +24,41 @@ the spine's south-west.*
 ## Status
 
 Both levels are placed, routed, through their ECO stage and streamed to GDS
-at full size. The engine partition's whole sign-off run passes every check
-(**SIGNOFF PASS**, run engine-signoff-2). The top level's sign-off checks have run
-on its routed layout after the ECO, in a whole run stopped for time and in
-runs of their own for the rest. Two checks fail, the clock slew at 23
-register pins and the static IR drop at the engines (both listed), and its
-DRC had not finished when these figures were taken. The design as a whole is
-**not signed off**. The RTL is
-frozen at commit 6981411 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
-Figures come from the runs named, whose commits are in
-[runs/runs.csv](runs/runs.csv) and whose records are in [runs/](runs/); the
-figures below are from commit 27ae543 and the runs named.
+at full size, rebuilt from an empty build folder with the same layouts as
+before. The engine partition's whole sign-off run passes every check
+(**SIGNOFF PASS**, runs engine-signoff-2 and engine-signoff-3). The top
+level's whole sign-off run on its routed layout after the ECO (top-signoff-1)
+ended **SIGNOFF FAIL**: 25 checks pass; the clock slew at 23 register pins
+and the static IR drop are open (listed); DRC fails on three rules in the
+power grid's via stacks, now listed; and the hierarchy check failed only
+because the run began before the engine's had ended, and passes when run
+after it. The design as a whole is **not signed off**. The RTL is frozen at commit 6981411
+([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). Figures come from the runs
+named, whose commits are in [runs/runs.csv](runs/runs.csv) and whose records
+are in [runs/](runs/); the figures below are from commit b37ba9e and
+the runs named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Engine cells at synthesis (`LANES` = 6) | nearest 68,000 | 71,166 | engine-signoff-2 (size) |
-| Engine setup slack, SS, sign-off | >= 0 | +18.6 ps | engine-signoff-2 |
-| Engine hold slack, FF, sign-off | >= 0 | +2.2 ps | engine-signoff-2 |
-| Engine router and DRC markers | 0 | 0 and 0 | engine-signoff-2 |
+| Engine setup slack, SS, sign-off | >= 0 | +18.6 ps | engine-signoff-2, engine-signoff-3 |
+| Engine hold slack, FF, sign-off | >= 0 | +2.2 ps | engine-signoff-2, engine-signoff-3 |
+| Engine router and DRC markers | 0 | 0 and 0 | engine-signoff-2, engine-signoff-3 |
 | Engine static IR drop, VDD | <= 1.0% | 0.49% (SRAM power from Liberty) | engine-signoff-2 |
 | Engine power, workload, TT | | 65.2 mW, 40.3 mW of it in SRAMs (estimate) | engine-signoff-2 |
 | Engine outline and utilization | 63% at the start | die 260 x 103 um, core 1.08 um inside; 64.6% placed, 69.3% routed | engine-place-6, engine-signoff-2 |
 | Top cells at synthesis | <= 56,000 | 31,484 | top-20 |
 | Top outline | | die 548 x 408 um, core 1.08 um inside | top-20 |
-| Top setup slack, SS | >= 0 at sign-off; -43 ps at placement | +23.8 ps at sign-off; -172.6 ps at placement (AXI port wires before the tree, listed) | top sign-off (runs/top-route.rst); top-20 |
-| Top hold slack, FF | >= 0 | +1.5 ps at sign-off | top sign-off |
-| Top static IR drop, VDD and VSS | <= 2.0% | 12.3% and 13.9% at the engines (listed) | top sign-off, IR run |
-| PLL pin IR drop, VDD and VSS | <= 1% | 1.50% and 2.76% (listed) | check-pll-top on the IR run |
+| Top setup slack, SS | >= 0 at sign-off; -43 ps at placement | +23.8 ps at sign-off; -172.6 ps at placement (AXI port wires before the tree, listed) | top-signoff-1; top-20 |
+| Top hold slack, FF | >= 0 | +1.5 ps at sign-off | top-signoff-1 |
+| Top router and DRC markers | 0 | 0 router markers; DRC 1,698 markers of 3 rules in the grid's via stacks, in a fifth of the die's windows (listed) | top-signoff-1 |
+| Top clock slew at register pins, TT | <= 60 ps | 64.6 ps at 23 of 9,002 pins (listed) | top-signoff-1 |
+| Top static IR drop, VDD and VSS | <= 2.0% | 12.3% and 13.9% at the engines (listed) | top-signoff-1 |
+| PLL pin IR drop, VDD and VSS | <= 1% | 1.50% and 2.76% (listed) | check-pll-top on top-signoff-1 |
 | Top global route overflow | 0 | 0, worst spine cut 58.6% of its tracks | top-20 |
-| Clock insertion from CLKOUT, all sinks of both levels | <= 650 ps | 512.7 ps at SS | flat timing on the sign-off runs |
-| Clock skew from CLKOUT, all sinks of both levels | <= 120 ps | 116.5 ps at SS, with the derates | flat timing on the sign-off runs |
-| Flat setup and hold, both levels | >= 0 | setup +12.6 ps at SS, hold +1.6 ps at FF | flat timing on the sign-off runs |
+| Clock insertion from CLKOUT, all sinks of both levels | <= 650 ps | 512.7 ps at SS | flat timing on top-signoff-1 and engine-signoff-3 |
+| Clock skew from CLKOUT, all sinks of both levels | <= 120 ps | 116.5 ps at SS, with the derates | flat timing on top-signoff-1 and engine-signoff-3 |
+| Flat setup and hold, both levels | >= 0 | setup +12.6 ps at SS, hold +1.6 ps at FF | flat timing on top-signoff-1 and engine-signoff-3 |
 | Match rate over four engines | >= 990 permille | 1000 permille | top bench, run test=workload |
 | Crossbar read latency, worst pair | <= 7 cycles | 5 cycles | top bench, run test=latency |
 | SLVT share | <= 32% | 0% at both levels | check-slvt on placed layouts |
@@ -63,33 +67,37 @@ figures below are from commit 27ae543 and the runs named.
 
 Closed: both benches with coverage and mutants; the engine's layout through
 GDS with a whole sign-off run; the top's layout through routing, its ECO and
-GDS with the engine's layout merged in; the proof of both routed netlists
-against the RTL; the floorplan, scan, SLVT, reset, scan-shift and spine-track
-checks; flat timing, insertion and skew across both levels; the RTL freeze;
-and the design review's tests and runs for DR-1 to DR-12, R2-1, R2-3 and
-R2-4.
+GDS with the engine's layout merged in, and its whole sign-off run with every
+miss listed; the proof of both routed netlists against the RTL; the
+floorplan, scan, SLVT, reset, scan-shift and spine-track checks; flat timing,
+insertion and skew across both levels; the RTL freeze; and the design
+review's tests and runs for DR-1 to DR-12, R2-1, R2-3 and R2-4.
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees
 it:
 
+- the static IR drop of the top, 12.3% on VDD and 13.9% on VSS at the
+  engines against 2% (R2-2): each engine's current runs along its M6 straps
+  to stacks only where the top's M9 straps cross them, 50 um apart, and
+  through an M8 and M9 mesh of 1.6 um straps; the top's own cells drop 4.1%
+  to 4.8%. M7 straps over the engines brought the engines to 9.1% in a trial
+  but cost the AXI outputs their setup margin, and denser M5 or M8 and M9
+  straps overflowed global route (runs/top-route.rst). With it, the PLL's pin
+  drop, 1.50% and 2.76% against 1%;
+- DRC of the top, three rules in the power grid's via stacks (M6.W.2 and
+  M7.W.2, pads of the stacks to M8 and M9 wider than 0.64 um, and V6.S in the
+  engines' stacks), 1,698 markers in the fifth of the die's windows that the
+  deck ran on; limiting the stacks' via rows and columns is the fix, not yet
+  run (runs/top-route.rst, top-signoff-1);
 - the top's clock slew at TT, 64.6 ps against 60 ps at 23 register clock pins
-  on one leaf of the tree (the refill engine's write queue); the fix, a
-  stronger leaf or a sink-slew bound in the tree builder, has not been run;
-- the top's sign-off has not run as one whole run: the first whole run on
-  the final layout finished 25 of its checks in an hour and was stopped
-  for time while the kit's DRC deck worked through its 451 windows; the rest
-  (DRC, IR, mutants, levels, goals, record) and the crossing check, whose
-  configuration was corrected, ran as runs of their own on the same layout
-  (runs/top-route.rst gives each); the DRC run had checked 266 of its 451
-  windows when this was written;
+  on one leaf of the tree in the refill engine's write queue, whose buffer
+  stands at a corner of its cluster; a stronger buffer, an ECO split of the
+  leaves and a sink-slew bound for the tree builder were tried and did not
+  help (runs/top-route.rst);
 - the top's placed slack before the tree, -172.6 ps against -43 ps, all on
   the AXI port wires, which the routed layout meets (listed);
 - the top's figures are not recorded in runs/signoff.csv, since its run is
   not clean (listed);
-- the static IR drop of the top, 12.3% on VDD and 13.9% on VSS at the
-  engines against 2%: the engines' M6 supply straps reach the top's M9 mesh
-  through too few stacks; with it the PLL's pin drop, 1.50% and 2.76% against
-  1% (both listed; R2-2);
 - the top's locked AXI port budget has no `against = "pin"`, while the
   specification times the AXI interface against the forwarded clock at its
   pin; the top's sign-off meets the budget as it stands.
@@ -121,7 +129,8 @@ design, the project's floorplan, SLVT, slack, scan-shift, reset, spine-track
 and PLL checks, the proof of each routed netlist against the RTL, the layout,
 timing, power and IR checks of `signoff` on both routed levels, and the flat
 timing of the two levels together. The whole sign-off runs are not part of
-CI; `make signoff-engine` and `make signoff-top` run them. `make help` lists
+CI; `make signoff-engine` and then `make signoff-top` run them, the top's
+run reading the engine's from build/signoff/scu_engine. `make help` lists
 the other targets. Results go under `build/`.
 
 The project needs these installed tools:
