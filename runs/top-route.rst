@@ -361,10 +361,16 @@ in the routed database show:
 * V6.S.1-2-3: markers in pairs 0.32 um apart at those same engine stacks.
 
 The deck ran on a fifth of the die's windows, so the counts are a sample.
-Limiting the via rows and columns of those two connects (``-max_rows``,
-``-max_columns`` of add_pdn_connect) and a wider V6 cut pitch in the engine
-stacks is the fix; it changes the grid under the routing and has not been
-run. The three rules stand in signoff/pending.
+A trial grid limited the via rows of the connects from M5 to M8 (top and
+banks) to six and the columns of the engines' stacks to two, with the V6
+cuts 0.34 by 0.08 um apart there. Its stacks' pads came within the deck's
+widths (M6 0.054 by 0.422 um in the spine's stacks, M7 0.628 by 0.272 um in
+the engines'), but for the eight vias on the PLL's 2 um M7 pins. The changed
+grid moved the placement and the routes: global route passed the gate at
+-18.0 ps, and after the ECO the flow read -28.0 ps at SS, on the path from
+engine 0's response into the refill engine's ``axi_rready`` (detour 2.6),
+against +19.2 ps on the layout as built. It was not taken into the flow, and
+no DRC run has judged it. The three rules stand in signoff/pending.
 
 Flat timing on this run and engine-signoff-3 (``make flat-timing
 FLAT_TOP_RUN=build/signoff/scu FLAT_ENGINE_RUN=build/signoff/scu_engine``):

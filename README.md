@@ -87,8 +87,10 @@ it:
 - DRC of the top, three rules in the power grid's via stacks (M6.W.2 and
   M7.W.2, pads of the stacks to M8 and M9 wider than 0.64 um, and V6.S in the
   engines' stacks), 1,698 markers in the fifth of the die's windows that the
-  deck ran on; limiting the stacks' via rows and columns is the fix, not yet
-  run (runs/top-route.rst, top-signoff-1);
+  deck ran on; limiting the stacks' via rows and columns brought the pads
+  within the rules in a trial grid, which moved placement and routing and
+  lost 47 ps of setup, so it was not taken (runs/top-route.rst,
+  top-signoff-1);
 - the top's clock slew at TT, 64.6 ps against 60 ps at 23 register clock pins
   on one leaf of the tree in the refill engine's write queue, whose buffer
   stands at a corner of its cluster; a stronger buffer, an ECO split of the
