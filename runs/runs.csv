@@ -44,3 +44,4 @@ top-20,scu,global route,-12.2,-15.8,1.9,0,,,31484,6981411
 top-route-2,scu,detailed route,20.1,0.0,1.5,,,,,6981411
 engine-signoff-3,scu_engine,sign-off (whole),18.6,0.0,2.2,,0,10770,77257,b37ba9e
 top-signoff-1,scu,sign-off (whole),23.8,0.0,1.5,,1698,6965,,b37ba9e
+top-signoff-2,scu,sign-off (whole),23.8,0.0,1.5,,1698,6965,,95f507e

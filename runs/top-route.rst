@@ -378,3 +378,24 @@ setup +12.59 ps at SS, hold +1.58 ps at FF, insertion 512.70 ps and skew
 116.45 ps at SS, every item passing. ``make check-pll-top`` on it: keep-out,
 blockages and wires pass; the pin drop, 1.50% on VDD and 2.76% on VSS,
 stays listed.
+
+top-signoff-2: the whole run again, after the engine's
+------------------------------------------------------
+
+The same layout and commit 95f507e, whose pending list holds the three DRC
+rules. ``signoff run signoff/scu.toml -j 10``, started after engine-signoff-3
+had ended, ran every check in 88 minutes beside a CI run::
+
+    PASS  slack        45 of 45 items passed, 1006 s
+    PASS  lvs          7 of 7 items passed, 1929 s
+    OPEN  ir           0 of 2 items passed, 2327 s
+    OPEN  clocks       23 of 25 items passed, 3957 s
+    OPEN  drc          3 of 6 items passed, 5263 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN scu (not signed off): 26 passed; open: ir, drc, clocks, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every miss of the top is on the pending list, with the same figures as in
+top-signoff-1: setup +23.8 ps at SS, hold +1.5 ps at FF, IR 12.31% and
+13.87%, clock slew 64.6 ps, and the same DRC markers in the same windows.

@@ -27,16 +27,17 @@ Both levels are placed, routed, through their ECO stage and streamed to GDS
 at full size, rebuilt from an empty build folder with the same layouts as
 before. The engine partition's whole sign-off run passes every check
 (**SIGNOFF PASS**, runs engine-signoff-2 and engine-signoff-3). The top
-level's whole sign-off run on its routed layout after the ECO (top-signoff-1)
-ended **SIGNOFF FAIL**: 25 checks pass; the clock slew at 23 register pins
-and the static IR drop are open (listed); DRC fails on three rules in the
-power grid's via stacks, now listed; and the hierarchy check failed only
-because the run began before the engine's had ended, and passes when run
-after it. The design as a whole is **not signed off**. The RTL is frozen at commit 6981411
+level's whole sign-off run on its routed layout after the ECO (top-signoff-2)
+ends **SIGNOFF OPEN**: 26 checks pass, and the static IR drop, three DRC rules
+in the power grid's via stacks, the clock slew at 23 register pins and the
+record are open, each listed in signoff/pending. (Its first whole run,
+top-signoff-1, failed DRC before those rules were listed, and the hierarchy
+check, since it began before the engine's run had ended.) The design as a
+whole is **not signed off**. The RTL is frozen at commit 6981411
 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). Figures come from the runs
 named, whose commits are in [runs/runs.csv](runs/runs.csv) and whose records
-are in [runs/](runs/); the figures below are from commit b37ba9e and
-the runs named.
+are in [runs/](runs/); the figures below are from commits b37ba9e and 95f507e (the same layout)
+and the runs named.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,11 +50,11 @@ the runs named.
 | Engine outline and utilization | 63% at the start | die 260 x 103 um, core 1.08 um inside; 64.6% placed, 69.3% routed | engine-place-6, engine-signoff-2 |
 | Top cells at synthesis | <= 56,000 | 31,484 | top-20 |
 | Top outline | | die 548 x 408 um, core 1.08 um inside | top-20 |
-| Top setup slack, SS | >= 0 at sign-off; -43 ps at placement | +23.8 ps at sign-off; -172.6 ps at placement (AXI port wires before the tree, listed) | top-signoff-1; top-20 |
-| Top hold slack, FF | >= 0 | +1.5 ps at sign-off | top-signoff-1 |
-| Top router and DRC markers | 0 | 0 router markers; DRC 1,698 markers of 3 rules in the grid's via stacks, in a fifth of the die's windows (listed) | top-signoff-1 |
-| Top clock slew at register pins, TT | <= 60 ps | 64.6 ps at 23 of 9,002 pins (listed) | top-signoff-1 |
-| Top static IR drop, VDD and VSS | <= 2.0% | 12.3% and 13.9% at the engines (listed) | top-signoff-1 |
+| Top setup slack, SS | >= 0 at sign-off; -43 ps at placement | +23.8 ps at sign-off; -172.6 ps at placement (AXI port wires before the tree, listed) | top-signoff-1 and -2; top-20 |
+| Top hold slack, FF | >= 0 | +1.5 ps at sign-off | top-signoff-1 and -2 |
+| Top router and DRC markers | 0 | 0 router markers; DRC 1,698 markers of 3 rules in the grid's via stacks, in a fifth of the die's windows (listed) | top-signoff-1 and -2 |
+| Top clock slew at register pins, TT | <= 60 ps | 64.6 ps at 23 of 9,002 pins (listed) | top-signoff-1 and -2 |
+| Top static IR drop, VDD and VSS | <= 2.0% | 12.3% and 13.9% at the engines (listed) | top-signoff-1 and -2 |
 | PLL pin IR drop, VDD and VSS | <= 1% | 1.50% and 2.76% (listed) | check-pll-top on top-signoff-1 |
 | Top global route overflow | 0 | 0, worst spine cut 58.6% of its tracks | top-20 |
 | Clock insertion from CLKOUT, all sinks of both levels | <= 650 ps | 512.7 ps at SS | flat timing on top-signoff-1 and engine-signoff-3 |
@@ -68,7 +69,7 @@ the runs named.
 Closed: both benches with coverage and mutants; the engine's layout through
 GDS with a whole sign-off run; the top's layout through routing, its ECO and
 GDS with the engine's layout merged in, and its whole sign-off run with every
-miss listed; the proof of both routed netlists against the RTL; the
+miss listed (SIGNOFF OPEN, top-signoff-2); the proof of both routed netlists against the RTL; the
 floorplan, scan, SLVT, reset, scan-shift and spine-track checks; flat timing,
 insertion and skew across both levels; the RTL freeze; and the design
 review's tests and runs for DR-1 to DR-12, R2-1, R2-3 and R2-4.
