@@ -175,8 +175,8 @@ TOP_FLOOR_FILES = flow/scu/config.mk flow/scu/floorplan.tcl flow/scu/pins.tcl fl
     views/pll/analog_pll.lef views/pll/analog_pll_ss.lib views/pll/analog_pll_tt.lib views/pll/analog_pll_ff.lib \
     $(ENGINE_VIEWS)/scu_engine.lef $(ENGINE_VIEWS)/scu_engine_ss.lib $(ENGINE_VIEWS)/scu_engine_tt.lib \
     $(ENGINE_VIEWS)/scu_engine_ff.lib
-TOP_PLACE_FILES = flow/scripts/scan_stitch.tcl
-TOP_CTS_FILES = flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+TOP_PLACE_FILES = flow/scripts/scan_stitch.tcl flow/scu/place_repair.tcl flow/scripts/region_members.tcl
+TOP_CTS_FILES = flow/scu/pre_cts.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
 
 $(TOP)/stamps/synth.sum: $(ENGINE_VIEWS)/scu_engine_ss.lib FORCE
 	$(call write_stamp,$(TOP_SYNTH_RTL) tools/synth.tcl constraints/scu_func.sdc $(TOP_MACRO_LIBS),top $(firstword $(SYNTH_CMD)))

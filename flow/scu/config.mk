@@ -73,9 +73,13 @@ export SCAN_CHAINS = 12
 # Chains 0 to 7 pass the engines and are joined in the RTL.
 export SCAN_GROUPS = 8:core,ref_clk 9:core,ref_clk 10:fab_clk 11:fab_clk
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/scan_stitch.tcl
+# Setup is repaired once more before the detailed placement, and every
+# detailed placement from there on lets the cells that a step put inside a
+# region join it (runs/top-place.rst, top-21).
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/scu/place_repair.tcl
 
 # clock tree and repair
-export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export PRE_CTS_TCL = $(FLOW_DIR)/scu/pre_cts.tcl
 # The tree is bounded in skew, the engines' own trees counted from their
 # views. Unbounded, it spread the top's registers over 200 ps (top-15),
 # against a limit of 120 ps across all sinks. The tree builder reaches about

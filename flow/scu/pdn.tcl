@@ -26,12 +26,17 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 # M6 and M8 run the same way, so the stacks go from the M5 straps to M8.
 # Default via arrays above M6 break the spacing rules, hence the cut pitches.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078
+# A stack's M6 pad may be at most 0.64 um tall (the deck's M6.W.2), so its
+# vias have at most six rows of cuts, not as many as the M8 strap is wide.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # engines: stacks from their M6 straps up to the M9 mesh
+# A stack's M7 pad may be at most 0.64 um wide (M7.W.2), so its vias have at
+# most two columns of cuts, not as many as the M9 strap is wide; the V6 cuts
+# stand 0.34 um apart across them for the V6 spacing rule.
 define_pdn_grid -name engine -voltage_domains CORE -macro -cells {scu_engine} -halo {0 0 0 0}
-add_pdn_connect -grid engine -layers {M6 M9} -cut_pitch 0.078
+add_pdn_connect -grid engine -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 2
 
 # banks: M5 straps of their own over the M4 pins, stacked up to the mesh
 # The banks' grid keeps M6 free over them, because the ring and the outer
@@ -39,8 +44,9 @@ add_pdn_connect -grid engine -layers {M6 M9} -cut_pitch 0.078
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells {fakeram7_256x256} -halo {2 2 2 2}
 add_pdn_stripe -grid bank -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid bank -layers {M4 M5}
-add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 
 # PLL: its M7 pins under the mesh
 define_pdn_grid -name pll -voltage_domains CORE -macro -cells {analog_pll} -halo {0 0 0 0}
-add_pdn_connect -grid pll -layers {M7 M8} -cut_pitch 0.078
+# at most six columns of cuts, so that the vias' M7 pads stay within 0.64 um
+add_pdn_connect -grid pll -layers {M7 M8} -cut_pitch 0.078 -max_columns 6

@@ -19,7 +19,12 @@ M5_TRACK = (0.012, 0.048)
 PIN_HALF_WIDTH = 0.012
 PIN_DEPTH = 0.240
 
-SUPPLY_WIDTH = 2.0
+# Each supply bar is three M7 strips of 0.6 um at a 0.7 um pitch, 2 um in
+# all: the deck allows M7 at most 0.64 um wide (M7.W.2), and a black box is
+# drawn from its LEF pins in the top's DRC.
+SUPPLY_WIDTH = 0.6
+SUPPLY_PITCH = 0.7
+SUPPLY_STRIPS = 3
 SUPPLY_BARS = {
     "VDD": [6.0, 22.0],
     "VSS": [14.0, 30.0],
@@ -105,8 +110,10 @@ def write_lef(path):
         use = "POWER" if net == "VDD" else "GROUND"
         lines += [f"  PIN {net}", "    DIRECTION INOUT ;", f"    USE {use} ;", "    PORT", "      LAYER M7 ;"]
         for left in bars:
-            box = (left, SUPPLY_MARGIN, left + SUPPLY_WIDTH, HEIGHT - SUPPLY_MARGIN)
-            lines.append(f"        {rect(box)}")
+            for strip in range(SUPPLY_STRIPS):
+                x = left + strip * SUPPLY_PITCH
+                box = (x, SUPPLY_MARGIN, x + SUPPLY_WIDTH, HEIGHT - SUPPLY_MARGIN)
+                lines.append(f"        {rect(box)}")
         lines += ["    END", f"  END {net}"]
 
     # Block every signal layer over the whole macro. M8 and M9 stay free for
