@@ -128,9 +128,9 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
        (``-max_skew``), and the earliest sink, a scan lock-up latch, gets a
        clock buffer in the top's ECO.
      - ``make flat-timing`` on the sign-off runs of both levels: insertion
-       from ``CLKOUT`` at most 512.7 ps and skew 116.5 ps at SS, counted over
+       from ``CLKOUT`` at most 503.5 ps and skew 111.1 ps at SS, counted over
        every flop and macro clock pin of both levels with the derates
-       (runs/top-route.rst).
+       (top-signoff-3 and engine-signoff-3, runs/top-route.rst).
    * - R2-1
      - After a fabric reset the fabric side sees its synchronized acknowledge
        low and raises a new write while the core side still works on an older
@@ -153,13 +153,14 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
        configuration, so that the top's IR analysis loads every engine
        whether or not the engine's run folder is present.
      - The top's sign-off ``ir`` check and the PLL pin IR script. Open: in
-       top-signoff-1 the drop is 12.3% on VDD and 13.9% on VSS at the
-       engines against 2%, and 1.50% and 2.76% at the PLL's pins against 1%.
-       The engines' current runs along their M6 straps to stacks 50 um apart
-       and through an M8 and M9 mesh of 1.6 um straps; without the engines'
-       load the check read 4.1%, with it 12.3% (listed in signoff/pending;
-       trials in the run record *Top level: clock tree, routing and
-       sign-off*).
+       top-signoff-3 the drop is 12.9% on VDD and 14.5% on VSS at the
+       engines against 2%, and 1.62% and 2.92% at the PLL's pins against 1%.
+       Each engine's current enters the top's grid at the engine's centre on
+       its M6 straps and runs 21 to 25 um along them to the nearest stack of
+       the net, since each rail's M9 straps stand 50 um apart under its
+       bumps; on an earlier layout, without the engines' load, the check read
+       4.1% (listed in signoff/pending; trials in the run record *Top level:
+       clock tree, routing and sign-off*).
    * - R2-3
      - A fabric reset during an AHB data phase loses the transfer and answers
        OKAY.

@@ -45,3 +45,7 @@ top-route-2,scu,detailed route,20.1,0.0,1.5,,,,,6981411
 engine-signoff-3,scu_engine,sign-off (whole),18.6,0.0,2.2,,0,10770,77257,b37ba9e
 top-signoff-1,scu,sign-off (whole),23.8,0.0,1.5,,1698,6965,,b37ba9e
 top-signoff-2,scu,sign-off (whole),23.8,0.0,1.5,,1698,6965,,95f507e
+top-21,scu,placement,-12.7,-12.7,4.6,,,,,e2ac6df
+top-21,scu,global route,16.6,0.0,2.8,0,,,,e2ac6df
+top-route-3,scu,detailed route,10.8,0.0,1.6,,,,,e2ac6df
+top-signoff-3,scu,sign-off (whole),18.2,0.0,0.6,,0,6840,,e2ac6df

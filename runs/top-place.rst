@@ -246,12 +246,96 @@ synthesis builds ``test_mode ? rst_n_in : second`` with a consensus term, so
 ``test_mode`` = 0 does not cut the arc from ``rst_n_in``; building the
 synchronizer wrappers in place removed most of it.
 
+Regions and repair at placement (top-21)
+-----------------------------------------
+
+top-20, the layout signed off as top-route-2, read -172.6 ps (TNS
+-11,244 ps) at placement, on the AXI write data, the write-ready input and
+the read data. The cause lay in the placement, not in the logic: the detailed
+placer keeps every cell that belongs to no group out of a region. The refill
+engine's region covers the spine's north band (x 174 to 374 um, y 248 to
+299 um), so every buffer that a step put inside it and that did not belong to
+it was moved to its edges. In top-20:
+
+* ``axi_wready``'s slew buffer, which the repair had set at (346.3, 297.0)
+  under its pin, was moved to (374.0, 296.7), and the next one from
+  (296.4, 292.5) to (296.5, 247.6), below the region;
+* two buffers that global placement's timing repair had put on
+  ``axi_wdata[44]`` ended at (200.2, 217.1), between two banks, 73 um south
+  of the data's multiplexer, so that the net ran 450 um for a 164 um
+  distance;
+* the leaf buffers of the refill engine's clock stood at y 246.0 to 247.1,
+  just south of the region, and drove flops up to y 296.2 (the clock slew
+  miss of top-signoff-1 and -2).
+
+Trials from top-20's netlist, each run through placement with the layout
+constraints and read at SS with ideal clocks (``make timing-top-place``'s
+script):
+
+=============================================================  =========  ==========
+Change                                                          Setup      TNS
+=============================================================  =========  ==========
+as built (top-20, rebuilt)                                      -172.6 ps  -11,244 ps
+no refill region                                                -64.9 ps   -90 ps
+region; cells inside it join its group before detailed          -173.3 ps  -9,276 ps
+placement
+the same, without global placement's timing buffers             -439.0 ps  -252,396 ps
+(``GPL_KEEP_OVERFLOW`` = 0)
+region and joining; setup repair before detailed placement      +70.3 ps   0
+=============================================================  =========  ==========
+
+Without the region the refill engine's logic spread into the crossbar, and
+the engines' requests through the crossbar's grant back to their ready
+inputs fell to -64.9 ps (+82.5 ps with the region). Joining alone mended the
+ready input (-100.8 to -14.0 ps) but not the write data, whose buffers global
+placement had already set outside the region. The repair before detailed
+placement (``scu/place_repair.tcl``) removed or rebuilt those buffers.
+
+Carried through routing, that setting showed three more effects, each mended
+before top-21:
+
+* the repair ran without the stock flow's list of barred cells, which that
+  step reads only later, and used 286 HB1xp67 cells, among them on ports; it
+  now reads the list;
+* it took the buffers of 283 ports off, and the ECO's buffers for them stood
+  where the region let them, one 160 um from its AXI pin (-45.5 ps after the
+  ECO); the net between each port and its own buffer is now left to no
+  repair;
+* the tree builder set the refill engine's leaf buffers just outside the
+  region, with no cell to join at its detailed placement; the regions are
+  dropped once placement is done (``scu/pre_cts.tcl``), since from there on
+  they only keep new cells out.
+
+top-21 also carries the grid whose stacks stay within the deck's widths
+(runs/top-route.rst) and the PLL view whose supply bars are three 0.6 um M7
+strips each.
+
+======  ============================================  ==========  ==========  ==========
+Run     Change                                        Setup,      Setup, GR   Setup,
+                                                      placement               after ECO
+======  ============================================  ==========  ==========  ==========
+top-20  as built                                      -172.6 ps   -12.2 ps    +20.1 ps
+trial   joining, repair at placement, regions kept    +70.3 ps    +32.4 ps    -45.5 ps
+        after placement
+trial   the same, port nets kept, barred cells read   +35.7 ps    -16.5 ps    +8.1 ps
+trial   the same, regions dropped after placement     +35.7 ps    +20.6 ps    +25.2 ps
+top-21  the same, with the grid's narrower stacks     -12.7 ps    +16.6 ps    +10.8 ps
+        and the PLL's narrower supply bars
+======  ============================================  ==========  ==========  ==========
+
+Setup is the flow's own at SS in functional mode; after the ECO it is read on
+the flow's extraction (``make timing-top-final``). top-21's worst placed path
+is the ring's data from station 0 to station 1 across the spine (306 um,
+-12.7 ps), within the -43 ps target. Hold after the ECO is +1.6 ps at FF. No
+clock leaf reads above 50 ps at TT on the flow's extraction (``make
+clock-slew-top TOP_LEAF_SLEW_PS=50``), where top-20's worst read 60.2 ps. A
+run on 6 threads with the PLL's former view gave the same timing figures.
+
 Not checked
 -----------
 
-Repair at global route is off at the top, so hold is not repaired past the
-tree's step, and hold repair sees the functional and layout constraints
-only. Detailed routing, extraction and flat timing across the levels have
-not been run. The 4 um move
-of the PLL, the 190 um spine and the engine outline depart from the plan's
-first floorplan and need its owner's review.
+The regions guide global placement and the placement's own detailed
+placement only; the clock tree and the repairs after it place their cells
+with no region. The 4 um move of the PLL, the 190 um spine and the engine
+outline depart from the plan's first floorplan; the specification's "As laid
+out" table lists them.

@@ -399,3 +399,102 @@ had ended, ran every check in 88 minutes beside a CI run::
 Every miss of the top is on the pending list, with the same figures as in
 top-signoff-1: setup +23.8 ps at SS, hold +1.5 ps at FF, IR 12.31% and
 13.87%, clock slew 64.6 ps, and the same DRC markers in the same windows.
+
+top-route-3 and top-signoff-3: the layout of top-21
+---------------------------------------------------
+
+top-21 (runs/top-place.rst) keeps the refill engine's repair and clock
+buffers inside its region, repairs setup at placement, and carries the grid
+whose stacks stay within the deck's widths: at most six rows of cuts in the
+stacks from M5 to M8 (top and banks), two columns in the engines' stacks from
+M6 to M9 with the V6 cuts 0.34 by 0.08 um apart, and at most six columns in
+the PLL's vias, whose supply bars are now three 0.6 um M7 strips each. The
+flow's own figures, functional mode:
+
+==================  ==========  ==========
+Stage               SS setup    FF hold
+==================  ==========  ==========
+placement (ideal)   -12.7 ps    +4.6 ps
+global route        +16.6 ps    +2.8 ps
+after the ECO       +10.8 ps    +1.6 ps
+==================  ==========  ==========
+
+Global route left 73 gcell edges over the adjusted capacity, none short of
+tracks, and detailed routing no violation. The ECO added four cells: the
+delay cell in front of chain 8's first scan input, the buffer on the clock of
+chain 9's lock-up latch, and buffers for the two ports (``axi_rdata[251]``
+and ``axi_rdata[255]``) that had none of their own, against 16 in
+top-route-2. No clock leaf reads above 50 ps at TT on the
+flow's extraction.
+
+``signoff run signoff/scu.toml -j 8`` on commit e2ac6df, after
+engine-signoff-3, ran every check (top-signoff-3)::
+
+    PASS  placement    4 of 4 items passed, 147 s
+    PASS  equiv        6 of 6 items passed, 243 s
+    PASS  bench        14 of 14 items passed, 658 s
+    PASS  electrical   13 of 13 items passed, 955 s
+    PASS  slack        45 of 45 items passed, 963 s
+    PASS  crossings    21 of 21 items passed, 979 s
+    PASS  power        4 of 4 items passed, 1593 s
+    PASS  lvs          7 of 7 items passed, 1704 s
+    PASS  routing      6 of 6 items passed, 1863 s
+    PASS  gatesim      20 of 20 items passed, 2081 s
+    OPEN  ir           0 of 2 items passed, 2394 s
+            fail drop/VDD: 12.917 % (at most 2), 90.4 mV at u_engine_1 (409.998, 351.423)
+            fail drop/VSS: 14.505 % (at most 2), 102 mV at u_engine_0 (137.994, 351.807)
+    PASS  mutants      2 of 2 items passed, 3478 s
+    PASS  clocks       25 of 25 items passed, 3600 s
+    PASS  sdc          21 of 21 items passed, 3606 s
+    PASS  drc          3 of 3 items passed, 5941 s
+            note: the deck ran on 451 of the die's 2255 windows; --seed draws others
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    OPEN  record       0 of 1 items passed, 0 s
+    SIGNOFF OPEN scu (not signed off): 28 passed; open: ir, record; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +18.2 ps at SS (engine 3's request through the crossbar's grant into
+the refill engine's ``axi_rready``), hold +0.6 ps at FF (``ring_in_data[160]``
+into ring station 0), 327.9 mW. The clock slew at TT is 29.0 ps at its worst
+pin (64.6 ps in top-signoff-2), and the port registers stand within 6 ps of
+their clock's mean arrival. DRC found no marker of a judged rule in the 451
+windows it drew: the stacks' rules M6.W.2, M7.W.2 and V6.S.1-2-3 of
+top-signoff-2 are gone, and 137,483 markers lie in the rules that stock
+blocks break too. The clock slew and DRC rows are off the pending list; the
+IR rows carry the new figures. The run took 99 minutes on 8 threads.
+
+Flat timing on this run and engine-signoff-3 (``make flat-timing``): setup
++12.03 ps at SS, hold +0.61 ps at FF, insertion 503.54 ps and skew 111.06 ps
+at SS, every item passing. ``make check-pll-top``: keep-out, blockages and
+wires pass; the pin drop, 1.62% on VDD and 2.92% on VSS against 1%, stays
+listed.
+
+IR drop on top-21, and two more grid trials
+-------------------------------------------
+
+The IR check's current file shows where each engine's power enters the
+grid: at the engine's centre, x 410.0 um for engines 1 and 3 and x 138.0 um
+for engines 0 and 2, on every one of its 19 M6 straps of the net, about
+4.9 mA a strap. From there the current runs along the 0.288 um M6 strap
+(1.32 ohm/um) to the nearest stack, where one of the top's M9 straps of the
+net crosses it: 21.4 um for VDD at engines 1 and 3, 24.4 um for VSS at
+engines 0 and 2, since each rail's M9 straps stand 50 um apart under its
+bumps and the rails 25 um apart. The engines whose centre lies under an M9
+strap of the net read 2.9% (VDD, engines 0 and 2). The stacks of top-21 have
+two columns of cuts instead of five, and the drop rose from 12.3% to 12.9% on
+VDD and from 13.9% to 14.5% on VSS.
+
+Two trials on top-21, IR alone (``signoff run --only ir``), not taken:
+
+* one more M9 strap of each net through the engines' centres, written as a
+  strap pattern with a pitch wider than the die: the grid builder drew none,
+  and the run read 12.9%, as top-21;
+* M8 straps over the engines, which the top's M8 mesh leaves out, one grid
+  for each row of engines: they cut the stacks from the engines' M6 straps
+  to M9 where a strap of the other net lay across (117 to 75 VDD stacks over
+  engine 1), and VDD read 20.4%; the flow's hold after the ECO fell to
+  -0.8 ps at FF.
+
+A lower drop at the engines needs a stack of each net near each engine's
+centre, where the bump columns of the two rails cannot both stand, and M8
+straps over the engines that keep every stack; neither has been built.

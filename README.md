@@ -13,7 +13,7 @@ ring bus. The design has 32 SRAM macros as placed.
 
 ![Routed top level](doc/images/scu.png)
 
-*The routed top `scu` after its ECO (run top-route-2, the layout of top-signoff-1), with the four engines
+*The routed top `scu` after its ECO (run top-route-3, the layout of top-signoff-3, commit e2ac6df), with the four engines
 as their abstracts, the banks beside the crossbar in the spine and the PLL at
 the spine's south-west.*
 
@@ -24,42 +24,41 @@ the spine's south-west.*
 ## Status
 
 Both levels are placed, routed, through their ECO stage and streamed to GDS
-at full size, rebuilt from an empty build folder with the same layouts as
-before. The engine partition's whole sign-off run passes every check
+at full size. The engine partition's whole sign-off run passes every check
 (**SIGNOFF PASS**, runs engine-signoff-2 and engine-signoff-3). The top
-level's whole sign-off run on its routed layout after the ECO (top-signoff-2)
-ends **SIGNOFF OPEN**: 26 checks pass, and the static IR drop, three DRC rules
-in the power grid's via stacks, the clock slew at 23 register pins and the
-record are open, each listed in signoff/pending. (Its first whole run,
-top-signoff-1, failed DRC before those rules were listed, and the hierarchy
-check, since it began before the engine's run had ended.) The design as a
-whole is **not signed off**. The RTL is frozen at commit 6981411
+level's whole sign-off run on its present layout (top-signoff-3, commit
+e2ac6df) ends **SIGNOFF OPEN**: 28 checks pass, among them slack, clocks,
+DRC, LVS, equivalence, crossings and power, and the static IR drop and the
+record are open, each listed in signoff/pending. The design as a whole is
+**not signed off**. The RTL is frozen at commit 6981411
 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)). Figures come from the runs
 named, whose commits are in [runs/runs.csv](runs/runs.csv) and whose records
-are in [runs/](runs/); the figures below are from commits b37ba9e and 95f507e (the same layout)
-and the runs named.
+are in [runs/](runs/); the top's figures below are from commit e2ac6df
+(top-21, top-route-3, top-signoff-3), the engine's from commit b37ba9e.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Engine cells at synthesis (`LANES` = 6) | nearest 68,000 | 71,166 | engine-signoff-2 (size) |
 | Engine setup slack, SS, sign-off | >= 0 | +18.6 ps | engine-signoff-2, engine-signoff-3 |
 | Engine hold slack, FF, sign-off | >= 0 | +2.2 ps | engine-signoff-2, engine-signoff-3 |
+| Engine placed setup slack, SS | -43 ps | -25 ps (listed) | engine-place-6 |
 | Engine router and DRC markers | 0 | 0 and 0 | engine-signoff-2, engine-signoff-3 |
 | Engine static IR drop, VDD | <= 1.0% | 0.49% (SRAM power from Liberty) | engine-signoff-2 |
 | Engine power, workload, TT | | 65.2 mW, 40.3 mW of it in SRAMs (estimate) | engine-signoff-2 |
 | Engine outline and utilization | 63% at the start | die 260 x 103 um, core 1.08 um inside; 64.6% placed, 69.3% routed | engine-place-6, engine-signoff-2 |
 | Top cells at synthesis | <= 56,000 | 31,484 | top-20 |
 | Top outline | | die 548 x 408 um, core 1.08 um inside | top-20 |
-| Top setup slack, SS | >= 0 at sign-off; -43 ps at placement | +23.8 ps at sign-off; -172.6 ps at placement (AXI port wires before the tree, listed) | top-signoff-1 and -2; top-20 |
-| Top hold slack, FF | >= 0 | +1.5 ps at sign-off | top-signoff-1 and -2 |
-| Top router and DRC markers | 0 | 0 router markers; DRC 1,698 markers of 3 rules in the grid's via stacks, in a fifth of the die's windows (listed) | top-signoff-1 and -2 |
-| Top clock slew at register pins, TT | <= 60 ps | 64.6 ps at 23 of 9,002 pins (listed) | top-signoff-1 and -2 |
-| Top static IR drop, VDD and VSS | <= 2.0% | 12.3% and 13.9% at the engines (listed) | top-signoff-1 and -2 |
-| PLL pin IR drop, VDD and VSS | <= 1% | 1.50% and 2.76% (listed) | check-pll-top on top-signoff-1 |
-| Top global route overflow | 0 | 0, worst spine cut 58.6% of its tracks | top-20 |
-| Clock insertion from CLKOUT, all sinks of both levels | <= 650 ps | 512.7 ps at SS | flat timing on top-signoff-1 and engine-signoff-3 |
-| Clock skew from CLKOUT, all sinks of both levels | <= 120 ps | 116.5 ps at SS, with the derates | flat timing on top-signoff-1 and engine-signoff-3 |
-| Flat setup and hold, both levels | >= 0 | setup +12.6 ps at SS, hold +1.6 ps at FF | flat timing on top-signoff-1 and engine-signoff-3 |
+| Top setup slack, SS | >= 0 at sign-off; -43 ps at placement | +18.2 ps at sign-off; -12.7 ps at placement (listed, within the target) | top-signoff-3; top-21 |
+| Top hold slack, FF | >= 0 | +0.6 ps at sign-off | top-signoff-3 |
+| Top router and DRC markers | 0 | 0 router markers; 0 DRC markers of the judged rules, in the 451 of 2,255 windows the deck ran | top-signoff-3 |
+| Top clock slew at register pins, TT | <= 60 ps | 29.0 ps | top-signoff-3 |
+| Top static IR drop, VDD and VSS | <= 2.0% | 12.9% and 14.5% at the engines (listed) | top-signoff-3 |
+| PLL pin IR drop, VDD and VSS | <= 1% | 1.62% and 2.92% (listed) | check-pll-top on top-signoff-3 |
+| Top power, workload, TT | | 327.9 mW, 301.7 mW of it in the engines, banks and PLL (estimate) | top-signoff-3 |
+| Top global route overflow | 0 | 0 edges short of tracks | top-21 |
+| Clock insertion from CLKOUT, all sinks of both levels | <= 650 ps | 503.5 ps at SS | flat timing on top-signoff-3 and engine-signoff-3 |
+| Clock skew from CLKOUT, all sinks of both levels | <= 120 ps | 111.1 ps at SS, with the derates | flat timing on top-signoff-3 and engine-signoff-3 |
+| Flat setup and hold, both levels | >= 0 | setup +12.0 ps at SS, hold +0.6 ps at FF | flat timing on top-signoff-3 and engine-signoff-3 |
 | Match rate over four engines | >= 990 permille | 1000 permille | top bench, run test=workload |
 | Crossbar read latency, worst pair | <= 7 cycles | 5 cycles | top bench, run test=latency |
 | SLVT share | <= 32% | 0% at both levels | check-slvt on placed layouts |
@@ -69,36 +68,26 @@ and the runs named.
 Closed: both benches with coverage and mutants; the engine's layout through
 GDS with a whole sign-off run; the top's layout through routing, its ECO and
 GDS with the engine's layout merged in, and its whole sign-off run with every
-miss listed (SIGNOFF OPEN, top-signoff-2); the proof of both routed netlists against the RTL; the
-floorplan, scan, SLVT, reset, scan-shift and spine-track checks; flat timing,
-insertion and skew across both levels; the RTL freeze; and the design
-review's tests and runs for DR-1 to DR-12, R2-1, R2-3 and R2-4.
+miss listed (top-signoff-3); placed slack within 5% of the period at both
+levels (-25 ps and -12.7 ps against -43 ps); the top's clock slew (29.0 ps at TT) and DRC; the proof of both
+routed netlists against the RTL; the floorplan, scan, SLVT, reset,
+scan-shift and spine-track checks; flat timing, insertion and skew across
+both levels; the RTL freeze; and the design review's tests and runs for DR-1
+to DR-12, R2-1, R2-3 and R2-4.
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees
 it:
 
-- the static IR drop of the top, 12.3% on VDD and 13.9% on VSS at the
-  engines against 2% (R2-2): each engine's current runs along its M6 straps
-  to stacks only where the top's M9 straps cross them, 50 um apart, and
-  through an M8 and M9 mesh of 1.6 um straps; the top's own cells drop 4.1%
-  to 4.8%. M7 straps over the engines brought the engines to 9.1% in a trial
-  but cost the AXI outputs their setup margin, and denser M5 or M8 and M9
-  straps overflowed global route (runs/top-route.rst). With it, the PLL's pin
-  drop, 1.50% and 2.76% against 1%;
-- DRC of the top, three rules in the power grid's via stacks (M6.W.2 and
-  M7.W.2, pads of the stacks to M8 and M9 wider than 0.64 um, and V6.S in the
-  engines' stacks), 1,698 markers in the fifth of the die's windows that the
-  deck ran on; limiting the stacks' via rows and columns brought the pads
-  within the rules in a trial grid, which moved placement and routing and
-  lost 47 ps of setup, so it was not taken (runs/top-route.rst,
-  top-signoff-1);
-- the top's clock slew at TT, 64.6 ps against 60 ps at 23 register clock pins
-  on one leaf of the tree in the refill engine's write queue, whose buffer
-  stands at a corner of its cluster; a stronger buffer, an ECO split of the
-  leaves and a sink-slew bound for the tree builder were tried and did not
-  help (runs/top-route.rst);
-- the top's placed slack before the tree, -172.6 ps against -43 ps, all on
-  the AXI port wires, which the routed layout meets (listed);
+- the static IR drop of the top, 12.9% on VDD and 14.5% on VSS at the
+  engines against 2% (R2-2). The check's current file shows each engine's
+  power entering at the engine's centre on each of its M6 supply straps; the
+  nearest stack to the top's M9 straps of the net lies 21 to 25 um away,
+  since each rail's M9 straps stand 50 um apart under its bumps, and the
+  current runs there along the engine's 0.288 um M6 straps. M7 straps over
+  the engines (9.1%) cost the AXI outputs their setup margin, and M8 straps
+  over the engines cut a third of the stacks (20.4%); a stack of each net
+  near each engine's centre has not been built (runs/top-route.rst). With
+  it, the PLL's pin drop, 1.62% and 2.92% against 1%;
 - the top's figures are not recorded in runs/signoff.csv, since its run is
   not clean (listed);
 - the top's locked AXI port budget has no `against = "pin"`, while the
