@@ -495,6 +495,11 @@ Two trials on top-21, IR alone (``signoff run --only ir``), not taken:
   engine 1), and VDD read 20.4%; the flow's hold after the ECO fell to
   -0.8 ps at FF.
 
-A lower drop at the engines needs a stack of each net near each engine's
-centre, where the bump columns of the two rails cannot both stand, and M8
-straps over the engines that keep every stack; neither has been built.
+The mesh itself is short too: in top-signoff-3 the engines whose centre lies
+near a strap of the net read 2.8% (VDD, engines 0 and 2) and 6.4 to 6.6%
+(VSS, engines 1 and 3), the banks 1.4 to 1.9%, and the worst of the top's
+own cells 2.8% on VDD and 5.2% on VSS, in the crossbar between the banks
+(255.3, 191.7 um). A drop within 2% needs a stack of each net near each
+engine's centre, where the bump columns of the two rails cannot both stand,
+M8 straps over the engines that keep every stack, and a stronger mesh over
+the spine; none of these has been built.
