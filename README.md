@@ -85,9 +85,11 @@ it:
   since each rail's M9 straps stand 50 um apart under its bumps, and the
   current runs there along the engine's 0.288 um M6 straps. M7 straps over
   the engines (9.1%) cost the AXI outputs their setup margin, and M8 straps
-  over the engines cut a third of the stacks (20.4%); a stack of each net
-  near each engine's centre has not been built (runs/top-route.rst). With
-  it, the PLL's pin drop, 1.62% and 2.92% against 1%;
+  over the engines cut a third of the stacks (20.4%). The mesh is short as
+  well: the top's own cells read up to 2.8% on VDD and 5.2% on VSS. A stack
+  of each net near each engine's centre and a stronger mesh have not been
+  built (runs/top-route.rst). With it, the PLL's pin drop, 1.62% and 2.92%
+  against 1%;
 - the top's figures are not recorded in runs/signoff.csv, since its run is
   not clean (listed);
 - the top's locked AXI port budget has no `against = "pin"`, while the
