@@ -493,7 +493,13 @@ Two trials on top-21, IR alone (``signoff run --only ir``), not taken:
   for each row of engines: they cut the stacks from the engines' M6 straps
   to M9 where a strap of the other net lay across (117 to 75 VDD stacks over
   engine 1), and VDD read 20.4%; the flow's hold after the ECO fell to
-  -0.8 ps at FF.
+  -0.8 ps at FF;
+* (floorplan only) the engines' M9 straps drawn by a grid of their own, the
+  bump columns' and one more through each column's centre: that grid
+  replaced the top's M9 straps over the engines, so the straps stopped 6 to
+  10 um short of the spine's, and the centre straps joined nothing but the
+  engines' own M6 straps (the grid builder reported parts cut off). It was
+  not run further.
 
 The mesh itself is short too: in top-signoff-3 the engines whose centre lies
 near a strap of the net read 2.8% (VDD, engines 0 and 2) and 6.4 to 6.6%
@@ -501,5 +507,7 @@ near a strap of the net read 2.8% (VDD, engines 0 and 2) and 6.4 to 6.6%
 own cells 2.8% on VDD and 5.2% on VSS, in the crossbar between the banks
 (255.3, 191.7 um). A drop within 2% needs a stack of each net near each
 engine's centre, where the bump columns of the two rails cannot both stand,
-M8 straps over the engines that keep every stack, and a stronger mesh over
-the spine; none of these has been built.
+M8 straps over the engines that keep every stack (for instance straps laid
+on the engine's M6 straps of their own net, which the stacks of that net
+pass through), and a stronger mesh over the spine; none of these has been
+built.
