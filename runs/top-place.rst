@@ -272,17 +272,17 @@ Trials from top-20's netlist, each run through placement with the layout
 constraints and read at SS with ideal clocks (``make timing-top-place``'s
 script):
 
-=============================================================  =========  ==========
-Change                                                          Setup      TNS
-=============================================================  =========  ==========
-as built (top-20, rebuilt)                                      -172.6 ps  -11,244 ps
-no refill region                                                -64.9 ps   -90 ps
-region; cells inside it join its group before detailed          -173.3 ps  -9,276 ps
-placement
-the same, without global placement's timing buffers             -439.0 ps  -252,396 ps
-(``GPL_KEEP_OVERFLOW`` = 0)
-region and joining; setup repair before detailed placement      +70.3 ps   0
-=============================================================  =========  ==========
+=========================================================  =========  ===========
+Change                                                     Setup      TNS
+=========================================================  =========  ===========
+as built (top-20, rebuilt)                                 -172.6 ps  -11,244 ps
+no refill region                                           -64.9 ps   -90 ps
+region; cells inside it join it before detailed placement  -173.3 ps  -9,276 ps
+the same, no timing buffers in global placement (a)        -439.0 ps  -252,396 ps
+region, joining, and setup repair at placement             +70.3 ps   0
+=========================================================  =========  ===========
+
+(a) ``GPL_KEEP_OVERFLOW`` = 0.
 
 Without the region the refill engine's logic spread into the crossbar, and
 the engines' requests through the crossbar's grant back to their ready
