@@ -493,7 +493,9 @@ Two trials on top-21, IR alone (``signoff run --only ir``), not taken:
   for each row of engines: they cut the stacks from the engines' M6 straps
   to M9 where a strap of the other net lay across (117 to 75 VDD stacks over
   engine 1), and VDD read 20.4%; the flow's hold after the ECO fell to
-  -0.8 ps at FF;
+  -0.8 ps at FF. The engine's VDD and VSS M6 straps stand in pairs, their
+  centres 0.384 um apart, so an M8 strap of either net 1.6 um wide covers
+  a strap of the other net wherever it lies;
 * (floorplan only) the engines' M9 straps drawn by a grid of their own, the
   bump columns' and one more through each column's centre: that grid
   replaced the top's M9 straps over the engines, so the straps stopped 6 to
@@ -507,7 +509,6 @@ near a strap of the net read 2.8% (VDD, engines 0 and 2) and 6.4 to 6.6%
 own cells 2.8% on VDD and 5.2% on VSS, in the crossbar between the banks
 (255.3, 191.7 um). A drop within 2% needs a stack of each net near each
 engine's centre, where the bump columns of the two rails cannot both stand,
-M8 straps over the engines that keep every stack (for instance straps laid
-on the engine's M6 straps of their own net, which the stacks of that net
-pass through), and a stronger mesh over the spine; none of these has been
-built.
+M8 straps over the engines that keep every stack (which, with the engine's
+M6 straps in pairs, means narrow M8 straps or gaps at the other net's
+stacks), and a stronger mesh over the spine; none of these has been built.
