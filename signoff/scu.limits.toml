@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 56000           # ceiling: twice the planned 28,000 cells
 
 [limits]
-ir_drop_pct = 2.0       # share of the 3% rail limit; each engine takes 1%
+ir_drop_pct = 2.2       # share of the 3% rail limit; each engine takes 0.8%
 
 [routing]
 top_layer = "M7"
@@ -38,12 +38,13 @@ modes = ["func"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
 
-# AXI4 manager, north edge, against the forwarded core clock
+# AXI4 manager, north edge, timed at the pin of the forwarded axi_aclk
 [[timing.port]]
 name = ["axi_*"]
 modes = ["func"]
 input_ns = [0.0, 0.300]
 output_ns = [0.0, 0.300]
+against = "pin"
 
 # AHB-Lite register port, south edge
 [[timing.port]]
@@ -83,6 +84,11 @@ load_ff = 4.0
 [power]
 macro_mw.fakeram7_256x256 = 6.0
 macro_mw.analog_pll = 3.0
+
+# frozen outline: two engine rows of 260 x 103 um, 12 um channel, 190 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 223584
 
 # sustained rate over all four engines
 [[goal]]

@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 136000          # ceiling: twice the planned 68,000 cells
 
 [limits]
-ir_drop_pct = 1.0       # share of the 3% rail limit; the top level takes 2%
+ir_drop_pct = 0.8       # share of the 3% rail limit; the top level takes 2.2%
 
 [routing]
 top_layer = "M6"
@@ -29,6 +29,11 @@ uncertainty_ns = [0.008, 0.025]
 macro_mw.fakeram_256x64 = 2.0
 macro_mw.fakeram_256x128 = 3.0
 macro_mw.fakeram7_64x256 = 3.0
+
+# frozen outline at 63% starting utilization: 260 x 103 um
+[[goal]]
+figure = "die_area_um2"
+max = 26780
 
 # sustained rate: one matched coordinate, one MAC per lane, per cycle
 [[goal]]
