@@ -512,3 +512,23 @@ engine's centre, where the bump columns of the two rails cannot both stand,
 M8 straps over the engines that keep every stack (which, with the engine's
 M6 straps in pairs, means narrow M8 straps or gaps at the other net's
 stacks), and a stronger mesh over the spine; none of these has been built.
+
+Rebuild on the new limits (top-ir-1, timing-pin-1)
+--------------------------------------------------
+
+The limits now give the top 2.2% of the 3% rail limit and the engine 0.8%,
+and time the AXI port budget at the `axi_aclk` pin. Both levels were rebuilt
+from an empty build folder at commit 0ad0aea (`make final-engine`, then
+`make final-top`, 8 threads). The top's flow timing on its extraction equals
+top-route-3 (setup +10.8 ps at SS, hold +1.6 ps at FF, `make
+timing-top-final`). Two checks of `signoff` ran on that layout:
+
+* ``--only ir`` (top-ir-1, 13 minutes with its power run): 12.917% on VDD
+  at u_engine_1 and 14.505% on VSS at u_engine_0, against 2.2%, the figures
+  of top-signoff-3, so the layout came back unchanged;
+* ``--only slack,clocks,sdc`` (timing-pin-1): slack passes 45 of 45 items
+  with the AXI budget at the pin. The run was stopped at the end of the
+  session before clocks and sdc reported, so those two are not judged on
+  the new limits here.
+
+The grid was not changed in this session.

@@ -43,7 +43,7 @@ are in [runs/](runs/); the top's figures below are from commit e2ac6df
 | Engine hold slack, FF, sign-off | >= 0 | +2.2 ps | engine-signoff-2, engine-signoff-3 |
 | Engine placed setup slack, SS | -43 ps | -25 ps (listed) | engine-place-6 |
 | Engine router and DRC markers | 0 | 0 and 0 | engine-signoff-2, engine-signoff-3 |
-| Engine static IR drop, VDD | <= 1.0% | 0.49% (SRAM power from Liberty) | engine-signoff-2 |
+| Engine static IR drop, VDD | <= 0.8% | 0.49% (SRAM power from Liberty) | engine-signoff-2 |
 | Engine power, workload, TT | | 65.2 mW, 40.3 mW of it in SRAMs (estimate) | engine-signoff-2 |
 | Engine outline and utilization | 63% at the start | die 260 x 103 um, core 1.08 um inside; 64.6% placed, 69.3% routed | engine-place-6, engine-signoff-2 |
 | Top cells at synthesis | <= 56,000 | 31,484 | top-20 |
@@ -52,7 +52,7 @@ are in [runs/](runs/); the top's figures below are from commit e2ac6df
 | Top hold slack, FF | >= 0 | +0.6 ps at sign-off | top-signoff-3 |
 | Top router and DRC markers | 0 | 0 router markers; 0 DRC markers of the judged rules, in the 451 of 2,255 windows the deck ran | top-signoff-3 |
 | Top clock slew at register pins, TT | <= 60 ps | 29.0 ps | top-signoff-3 |
-| Top static IR drop, VDD and VSS | <= 2.0% | 12.9% and 14.5% at the engines (listed) | top-signoff-3 |
+| Top static IR drop, VDD and VSS | <= 2.2% | 12.9% and 14.5% at the engines (listed) | top-signoff-3, top-ir-1 |
 | PLL pin IR drop, VDD and VSS | <= 1% | 1.62% and 2.92% (listed) | check-pll-top on top-signoff-3 |
 | Top power, workload, TT | | 327.9 mW, 301.7 mW of it in the engines, banks and PLL (estimate) | top-signoff-3 |
 | Top global route overflow | 0 | 0 edges short of tracks | top-21 |
@@ -79,7 +79,7 @@ Open, each listed in [signoff/pending](signoff/pending) where a check sees
 it:
 
 - the static IR drop of the top, 12.9% on VDD and 14.5% on VSS at the
-  engines against 2% (R2-2). The check's current file shows each engine's
+  engines against 2.2% (R2-2). The check's current file shows each engine's
   power entering at the engine's centre on each of its M6 supply straps; the
   nearest stack to the top's M9 straps of the net lies 21 to 25 um away,
   since each rail's M9 straps stand 50 um apart under its bumps, and the
@@ -92,9 +92,18 @@ it:
   against 1%;
 - the top's figures are not recorded in runs/signoff.csv, since its run is
   not clean (listed);
-- the top's locked AXI port budget has no `against = "pin"`, while the
-  specification times the AXI interface against the forwarded clock at its
-  pin; the top's sign-off meets the budget as it stands.
+- the top's grid has not yet been derived from its current budget and
+  rebuilt; the derivation, the engine's supply pattern and the bump pattern
+  over the PLL (R3-1 to R3-4 in the design review) are the next work;
+- hold at FF is thin at the top (+0.6 ps at sign-off and in flat timing).
+
+The limits now share the 3% rail limit as 0.8% inside an engine and 2.2% at
+the top, time the AXI port budget against the forwarded `axi_aclk` at its
+pin, and bound each level's die area (engine 26,780 um2, top 223,584 um2;
+the frozen outlines give exactly these). On the present top layout, rebuilt
+from an empty build folder at commit 0ad0aea, the slack check passes 45 of
+45 items with the AXI budget at the pin (timing-pin-1), and an IR-only run
+(top-ir-1) reads 12.917% and 14.505%, as top-signoff-3.
 
 ## Documents
 
