@@ -1049,24 +1049,28 @@ timing on the extracted parasitics of both levels.
 Power
 -----
 
-Rails are on M1 and M2. Inside each engine, straps run on M5 and M6 at a
-5.4 um pitch, and the engine's supply pins are its M6 straps. The top adds M5
-and M6 straps in the spine and channels and a mesh of M8 and M9 over the whole
-die. M7 carries signals and only the vias of the stacks. SRAM supply pins on M4
-join the M5 straps above them.
+Rails are on M1 and M2. Inside each engine, M5 straps run at a 5.4 um pitch
+and M6 straps at 2.7 um for each net, the two nets alternating every 1.35 um;
+the engine's supply pins are its M6 straps. SRAM supply pins on M4 join the
+M5 straps above them. The top adds M5 straps at 5.4 um and M6 straps at
+10.8 um wherever its own cells stand, a mesh of M8 and M9 over the whole die,
+and, in each engine's grid, 15 pairs of M7 straps across the engine's centre.
 
-Bumps sit on M9, each rail on a 50 um pitch, with the VSS sites offset 25 um
-in both directions from the VDD sites. Each bump is modelled as source points
-on the straps under a 16 um pad. One VDD and one VSS bump sit over the PLL,
-so the bump grid is aligned to it. The VDD site lies 6 um east and 6 um north
-of the PLL's south-west corner and the VSS site 25 um further in both
-directions, so both lie over the 36 um macro. In the first floorplan these are
-VDD at (66, 130) and VSS at (91, 155), which puts the VDD sites at
-x = 16 + 50i, y = 30 + 50j. That alignment is planned and fixes the block's
-bump grid.
+Bumps sit on M9, each rail on a 50 um pitch, with the VSS sites 25 um east
+and 25 um north of the VDD sites. One VDD and one VSS bump stand over the
+PLL, VDD at (69, 123) and VSS at (94, 148), which puts the VDD sites at
+x = 19 + 50i, y = 23 + 50j and the VSS sites at x = 44 + 50i, y = 48 + 50j,
+every pad inside the die. The sign-off analysis takes each bump as five
+points along each M9 strap of its rail that lies under the 16 um pad
+(``scripts/bump_sources.py`` writes them into the top's sign-off
+configuration, and CI compares the two).
 
-The 3% static IR limit per rail is split between the levels, since their drops
-add:
+Limits
+~~~~~~
+
+The 3% static IR limit per rail is split between the levels, since their
+drops add. The analysis runs at the typical corner (0.7 V) on the power of
+the workload.
 
 .. list-table::
    :header-rows: 1
@@ -1074,26 +1078,125 @@ add:
 
    * - Where
      - Limit
-     - At 0.63 V
+     - At 0.7 V
      - Load
    * - inside an engine, from its M6 pins
-     - 1.0%
-     - 6.3 mV
-     - the engine's workload power, SRAMs at the powers above
+     - 0.8%
+     - 5.6 mV
+     - the engine's workload power, SRAMs at 2 or 3 mW
    * - top, from the bumps
-     - 2.0%
-     - 12.6 mV
+     - 2.2%
+     - 15.4 mV
      - the top's workload power, banks at 6 mW, PLL at 3 mW, and each engine
        at its M6 supply pins
    * - PLL pins
      - 1%
      - 6.3 mV
-     - 3 mW (4.8 mA)
+     - 3 mW; the project's own check takes 1% of the slow corner's 0.63 V
 
-The top's IR analysis takes each engine's workload power, SRAMs included,
-at that engine's M6 supply pins, so a hardened engine that draws nothing fails
-the analysis (*Design review*, item R2-2). No IR figure is measured in a
-recorded run yet.
+Loads and resistances
+~~~~~~~~~~~~~~~~~~~~~
+
+The top's analysis draws each engine's power at the engine's centre on each
+of its M6 straps, so an engine is a line load across its height, not a spread
+one. These figures size the grid. Resistances are those the analysis uses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Load
+     - Power
+     - Current per net
+   * - each engine (its own sign-off run)
+     - 65.2 mW
+     - 93.1 mA, 2.45 mA on each of its 38 M6 straps
+   * - each bank
+     - 6 mW
+     - 8.6 mA
+   * - PLL
+     - 3 mW
+     - 4.3 mA
+   * - top's own cells (power run less the macros, top-signoff-3)
+     - about 40 mW
+     - 57 mA over the spine and channels
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer or via
+     - Resistance
+     - As used
+   * - M6
+     - 0.38 ohm/sq
+     - 1.32 ohm/um at 0.288 um
+   * - M7, M8, M9
+     - 0.401 ohm/sq
+     - 0.74 ohm/um at 0.544 um, 0.24 ohm/um at 1.7 um
+   * - V6, V7
+     - 8.2 ohm per cut
+     - 1.03 ohm for the 2 x 4 cuts of an M7 strap on an M6 strap
+   * - V8
+     - 6.3 ohm per cut
+     - 0.03 ohm at a 1.7 um crossing (14 x 14 cuts)
+
+Derivation
+~~~~~~~~~~
+
+The 15.4 mV of the top is shared among the segments from a bump to the load
+point at an engine's centre. The mesh carries the current sideways from the
+bump columns to the engine's centre line, and the stacks take it down there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 58
+
+   * - Segment
+     - Allotted
+     - Sizing that follows
+   * - bump pad into the M9 straps
+     - 3 mV
+     - three straps of the rail under each pad, so every bump column lies on
+       straps of its own net: per-net pitch 50/9 um, nets alternating every
+       2.778 um
+   * - M8 and M9 to the engine's centre line
+     - 8 mV
+     - the line load of 93 mA over 103 um lies 6 to 19 um from the nearest
+       bump column of a rail, up to 31 um from the next. With both layers at
+       1.7 um every 5.556 um (1.31 ohm/sq for each net and direction), a
+       sideways run of d1 = 19 - 10.5 and d2 = 31 - 10.5 um to the edges of a
+       21 um strap bundle gives I d1 d2 / ((d1 + d2) H) x 1.31 = 7.1 mV
+   * - M8 into the M7 bundle and along it
+     - 2 mV
+     - 15 M7 straps of 0.544 um for each net, V7 at every M8 crossing; each
+       M7 strap carries the current of at most 5.6 um of height
+   * - V6 and the engine's M6 strap to the load point
+     - 2.4 mV
+     - 2.45 mA for each strap over 15 V6 arrays of 1.03 ohm within 10.5 um
+       of the load point: 1.4 mV in the model below. Each net's straps every
+       2.7 um halve the current of each strap against 5.4 um
+
+M8 and M9 carry only power, so their straps cost no signal track; only the
+stacks that pass M6 and M7 do. The engines and the PLL therefore get the full
+M8 mesh from their own grids, while over the spine the M8 pairs repeat every
+21.6 um, which keeps the spine's stacks from M5 to M8 as dense as before the
+mesh was. The M7 bundles stand where no signal of the top crosses the engines
+(the AXI wires cross the north engines on M7 between x 155 and x 380).
+
+``scripts/grid_model.py`` solves each net of this grid as a network of its
+straps and vias with the same loads and resistances, and gives 2.02% on VDD
+and 2.39% on VSS at the engines. It leaves out the top's M5 and M6 straps and
+reads conservatively: the analysis of the built grid reads 1.56% and 1.43% at
+the engines (run record *Top level: power grid*).
+
+Lower grid of the spine
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's own cells draw their current along the M1 and M2 rails to the
+nearest M5 strap. With the straps 10.8 um apart, cells midway between two
+straps read 6.6 mV more than cells beside one, so the spine's M5 straps stand
+at 5.4 um like the engine's.
 
 Scan
 ----

@@ -25,9 +25,12 @@ PIN_DEPTH = 0.240
 SUPPLY_WIDTH = 0.6
 SUPPLY_PITCH = 0.7
 SUPPLY_STRIPS = 3
+# Each bar stands under an M9 strap of its net in the top's mesh (VDD at
+# x 69.0 and 80.1, VSS at 82.9 and 94.0 for the placed origin x 60), and the
+# first VDD and the last VSS bar under the bumps over the PLL.
 SUPPLY_BARS = {
-    "VDD": [6.0, 22.0],
-    "VSS": [14.0, 30.0],
+    "VDD": [8.0, 19.1],
+    "VSS": [21.9, 33.0],
 }
 SUPPLY_MARGIN = 1.0
 
