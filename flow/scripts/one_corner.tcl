@@ -1,7 +1,8 @@
 # Timing of one stage at one corner
 # One session holds one corner only, because a session with several gives
 # every view the slow corner's clock-to-output. CORNER_TASK is report (slack
-# and failing paths) or views (Liberty, and the LEF abstract when asked).
+# and failing paths), views (Liberty, and the LEF abstract when asked) or
+# constraints (the mode's SDC as read on the database).
 
 set corner $::env(CORNER_NAME)
 set out $::env(CORNER_OUT)
@@ -24,7 +25,24 @@ if {[info exists ::env(CORNER_SPEF)] && $::env(CORNER_SPEF) ne ""} {
 # constraints, with the tree's latencies once it is built
 set ::clock_tree_built $::env(CORNER_TREE)
 set ::views_without_driver [expr {$::env(CORNER_TASK) eq "views"}]
-read_sdc $::env(CORNER_SDC)
+set sdc $::env(CORNER_SDC)
+
+# drop the port drivers for the views
+# write_timing_model counts the clock port's driving cell into every arc, so
+# the views are written from a copy of the constraints without
+# set_driving_cell. The copy lies in the output folder.
+if {$::views_without_driver} {
+    set stream [open $sdc]
+    set lines [split [read $stream] \n]
+    close $stream
+    set kept [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell\M}]
+    puts "views: [expr {[llength $lines] - [llength $kept]}] set_driving_cell lines left out of [file tail $sdc]"
+    set sdc $out/[file rootname [file tail $sdc]]_without_driver.sdc
+    set stream [open $sdc w]
+    puts -nonewline $stream [join $kept \n]
+    close $stream
+}
+read_sdc $sdc
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 
 if {$::env(CORNER_TASK) eq "report"} {
@@ -45,6 +63,9 @@ if {$::env(CORNER_TASK) eq "report"} {
         source $::env(CORNER_HOOK)
     }
     puts "corner $corner: setup [format %.1f $setup] ps, tns [format %.1f $tns] ps, hold [format %.1f $hold] ps"
+} elseif {$::env(CORNER_TASK) eq "constraints"} {
+    write_sdc -digits 4 $::env(CORNER_SDC_OUT)
+    puts "wrote $::env(CORNER_SDC_OUT)"
 } else {
     set_clock_latency -source 0 [all_clocks]
     write_timing_model -library_name $::env(CORNER_LIBRARY) $out/$::env(CORNER_LIBRARY).lib
