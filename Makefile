@@ -8,6 +8,7 @@ LANES ?= 6
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/handoff.mk
 include scripts/equivalence.mk
 include scripts/checks.mk
 include scripts/scan.mk
@@ -29,6 +30,7 @@ help:
 	@echo "make function-engine  lock, design and bench checks of scu_engine"
 	@echo "make function-top     lock, design and bench checks of scu"
 	@echo "make ci               everything CI runs"
+	@echo "make handoff          hand-off views of both levels and the PLL in build/handoff"
 
 # reference model
 model:

@@ -1,0 +1,104 @@
+# Hand-off views
+# Included from the root Makefile after flow/backend.mk, whose final
+# databases of both levels it reads. Everything is written under
+# build/handoff; the timing sessions run through one_corner of flow/flow.mk.
+
+HANDOFF = $(SCU_ROOT)/build/handoff
+HANDOFF_SESSIONS = $(HANDOFF)/sessions
+HANDOFF_RUN ?= unnamed
+HANDOFF_CORNERS = ss tt ff
+handoff_corner = $(if $(filter ss,$(1)),WC,$(if $(filter tt,$(1)),TC,BC))
+handoff_copy = @mkdir -p $(@D) && cp $(1) $@ && echo "handoff: $(notdir $@)"
+
+# one timing session through one_corner, with its log in its own folder:
+# environment, level, corner, folder, database, task, constraints, engine views
+handoff_session = mkdir -p $(4) $(@D) && $(1) $(call one_corner,$(2),$(3),$(4),$(5),1,$(6),$(7),$(8)) \
+    > $(4)/session.log 2>&1 || (tail -20 $(4)/session.log; exit 1)
+
+# engine
+# The Liberty and LEF are the views that the top was built and timed on.
+HANDOFF_ENGINE = $(HANDOFF)/scu_engine
+HANDOFF_ENGINE_FILES = $(addprefix $(HANDOFF_ENGINE)/scu_engine,.gds .lef .v _func.sdc _shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+$(HANDOFF_ENGINE)/scu_engine.gds: $(ENGINE_FINAL_GDS)
+	$(call handoff_copy,$<)
+
+$(HANDOFF_ENGINE)/scu_engine.lef: $(ENGINE_VIEWS)/scu_engine_ss.lib
+	$(call handoff_copy,$(ENGINE_VIEWS)/scu_engine.lef)
+
+$(HANDOFF_ENGINE)/scu_engine_%.lib: $(ENGINE_VIEWS)/scu_engine_ss.lib
+	$(call handoff_copy,$(ENGINE_VIEWS)/scu_engine_$*.lib)
+
+$(HANDOFF_ENGINE)/scu_engine.v: $(ENGINE_ROUTED)
+	$(call handoff_copy,$(ENGINE_ECO)/6_final.v)
+
+# One extraction serves every corner, since the kit has one set of RC rules.
+$(HANDOFF_ENGINE)/scu_engine_%.spef: $(ENGINE_ROUTED)
+	$(call handoff_copy,$(ENGINE_ROUTED_SPEF))
+
+$(HANDOFF_ENGINE)/scu_engine_%.sdc: $(ENGINE_ROUTED) constraints/scu_engine_%.sdc
+	$(call handoff_session,CORNER_SDC_OUT=$@ CORNER_SPEF=$(ENGINE_ROUTED_SPEF),scu_engine,WC,$(HANDOFF_SESSIONS)/scu_engine_$*,$<,constraints,scu_engine_$*.sdc)
+	@echo "handoff: $(notdir $@)"
+
+# top
+HANDOFF_TOP = $(HANDOFF)/scu
+HANDOFF_TOP_DB = $(TOP_ECO)/6_final.odb
+HANDOFF_TOP_SPEF = $(TOP_ECO)/6_final.spef
+HANDOFF_TOP_FILES = $(addprefix $(HANDOFF_TOP)/scu,.gds .lef .v _func.sdc _shift.sdc \
+    $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef))
+
+$(HANDOFF_TOP)/scu.gds: $(TOP_FINAL_GDS)
+	$(call handoff_copy,$<)
+
+# abstract: signal pins by edge, the M8 and M9 mesh with the bumps of the
+# sign-off configuration, and M1 to M7 blocked
+$(HANDOFF_TOP)/scu.lef: $(HANDOFF_TOP)/scu_ss.lib flow/scripts/top_abstract.py signoff/scu.toml
+	$(PYTHON) flow/scripts/top_abstract.py $(HANDOFF_SESSIONS)/scu_ss/scu.lef --config signoff/scu.toml --out $@
+
+$(HANDOFF_TOP)/scu.v: $(HANDOFF_TOP_DB)
+	$(call handoff_copy,$(TOP_ECO)/6_final.v)
+
+$(HANDOFF_TOP)/scu_%.spef: $(HANDOFF_TOP_DB)
+	$(call handoff_copy,$(HANDOFF_TOP_SPEF))
+
+# Liberty, one corner a session, on the engines' views of the same corner
+$(HANDOFF_TOP)/scu_%.lib: $(HANDOFF_TOP_DB) $(ENGINE_VIEWS)/scu_engine_ss.lib
+	$(call handoff_session,CORNER_LIBRARY=scu_$* CORNER_SPEF=$(HANDOFF_TOP_SPEF) \
+	    CORNER_LEF=$(if $(filter ss,$*),$(HANDOFF_SESSIONS)/scu_ss/scu.lef),scu,$(call handoff_corner,$*),$(HANDOFF_SESSIONS)/scu_$*,$<,views,scu_func.sdc)
+	$(call handoff_copy,$(HANDOFF_SESSIONS)/scu_$*/scu_$*.lib)
+
+# constraints by mode; shift mode reads the engines' test-mode views
+$(HANDOFF_TOP)/scu_%.sdc: $(HANDOFF_TOP_DB) constraints/scu_%.sdc $(ENGINE_SHIFT_VIEWS)/scu_engine_ss.lib
+	$(call handoff_session,CORNER_SDC_OUT=$@ CORNER_SPEF=$(HANDOFF_TOP_SPEF),scu,WC,$(HANDOFF_SESSIONS)/scu_$*,$<,constraints,scu_$*.sdc,$(if $(filter shift,$*),$(ENGINE_SHIFT_VIEWS)))
+	@echo "handoff: $(notdir $@)"
+
+# PLL views from their generator, which must give the committed ones
+HANDOFF_PLL = $(HANDOFF)/analog_pll
+HANDOFF_PLL_FILES = $(addprefix $(HANDOFF_PLL)/,analog_pll.lef $(foreach corner,$(HANDOFF_CORNERS),analog_pll_$(corner).lib) \
+    analog_pll.sv pll_model_pkg.sv)
+
+$(HANDOFF_PLL)/analog_pll.lef: views/pll/generate_views.py
+	$(PYTHON) views/pll/generate_views.py $(@D)
+	cd $(@D) && for view in analog_pll.lef $(foreach corner,$(HANDOFF_CORNERS),analog_pll_$(corner).lib); do \
+	    cmp $$view $(SCU_ROOT)/views/pll/$$view || { echo "handoff: $$view differs from views/pll/$$view"; rm -f $(@F); exit 1; }; done
+
+$(HANDOFF_PLL)/analog_pll_%.lib: $(HANDOFF_PLL)/analog_pll.lef
+	@test -f $@
+
+$(HANDOFF_PLL)/%.sv: models/%.sv
+	$(call handoff_copy,$<)
+
+# manifest of every file above
+HANDOFF_FILES = $(HANDOFF_ENGINE_FILES) $(HANDOFF_TOP_FILES) $(HANDOFF_PLL_FILES)
+
+$(HANDOFF)/manifest.txt: $(HANDOFF_FILES) flow/scripts/handoff_manifest.py FORCE
+	$(PYTHON) flow/scripts/handoff_manifest.py --out $@ --root $(HANDOFF) --run $(HANDOFF_RUN) \
+	    --flow $(SCU_BUILD) $(HANDOFF_FILES)
+
+.PHONY: handoff handoff-engine handoff-top handoff-pll
+handoff-engine: $(HANDOFF_ENGINE_FILES)
+handoff-top: $(HANDOFF_TOP_FILES)
+handoff-pll: $(HANDOFF_PLL_FILES)
+handoff: $(HANDOFF)/manifest.txt
+
