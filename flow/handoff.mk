@@ -102,3 +102,28 @@ handoff-top: $(HANDOFF_TOP_FILES)
 handoff-pll: $(HANDOFF_PLL_FILES)
 handoff: $(HANDOFF)/manifest.txt
 
+# top's Liberty against flat timing of the same layout
+# Both sides read the constraints without port drivers and measure every AHB,
+# ring and AXI port the same way (scripts/port_figures.tcl). The model's AXI
+# arcs can only name a clock port, so they are measured against ref_clk, and
+# flat timing against axi_aclk at its pin.
+HANDOFF_COMPARE = $(HANDOFF)/compare
+.PHONY: handoff-compare
+handoff-compare: $(HANDOFF_TOP)/scu_ss.lib $(HANDOFF_TOP)/scu_ff.lib
+	@mkdir -p $(HANDOFF_COMPARE)
+	for corner in ss ff; do \
+	    $(PYTHON) scripts/model_wrapper.py $(HANDOFF_TOP)/scu_$$corner.lib --out $(HANDOFF_COMPARE)/scu_model_$$corner.v || exit 1; \
+	    MODEL_LIBERTY=$(HANDOFF_TOP)/scu_$$corner.lib MODEL_WRAPPER=$(HANDOFF_COMPARE)/scu_model_$$corner.v \
+	    PORT_FIGURES=$(HANDOFF_COMPARE)/model_$$corner.tsv PORT_AXI_CLOCK=ref_clk \
+	    $(LAYOUT_EXE) -exit scripts/model_ports.tcl > $(HANDOFF_COMPARE)/model_$$corner.log 2>&1 || exit 1; \
+	    grep "^port figures" $(HANDOFF_COMPARE)/model_$$corner.log; \
+	done
+	FLAT_HOOK=$(SCU_ROOT)/scripts/port_figures.tcl PORT_AXI_CLOCK=axi_aclk \
+	$(flat_timing) --modes func --sdc func=$(HANDOFF_SESSIONS)/scu_ss/scu_func_without_driver.sdc \
+	    --netlist $(TOP_ECO)/6_final.v --spef $(HANDOFF_TOP_SPEF) \
+	    --block-netlist $(ENGINE_ECO)/6_final.v --block-spef $(ENGINE_ROUTED_SPEF) --out $(HANDOFF_COMPARE)/flat \
+	    --untimed-endpoints $(foreach endpoint,$(FLAT_UNTIMED),'$(endpoint)'); \
+	    test $$? -le 1
+	$(PYTHON) scripts/compare_port_figures.py --model $(HANDOFF_COMPARE)/model_ss.tsv $(HANDOFF_COMPARE)/model_ff.tsv \
+	    --flat $(HANDOFF_COMPARE)/flat/func_SS/port_figures.tsv $(HANDOFF_COMPARE)/flat/func_FF/port_figures.tsv \
+	    --corners SS FF --out $(HANDOFF_COMPARE)/summary.txt

@@ -264,6 +264,9 @@ note insertion_min_ps [format %.2f [lindex $earliest 0]]
 note insertion_min_pin [lindex $earliest 1]
 note skew_ps [format %.2f [expr {[lindex $latest 0] - [lindex $earliest 0]}]]
 if {$macro_pins != $macros} { cannot_run "$clock_name reaches $macro_pins of $macros macros" }
+
+# run a caller's script last, since it may change the constraints
+if {[info exists ::env(FLAT_HOOK)] && $::env(FLAT_HOOK) ne ""} { source $::env(FLAT_HOOK) }
 note status done
 close $summary
 exit 0
