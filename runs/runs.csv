@@ -50,3 +50,4 @@ top-21,scu,global route,16.6,0.0,2.8,0,,,,e2ac6df
 top-route-3,scu,detailed route,10.8,0.0,1.6,,,,,e2ac6df
 top-signoff-3,scu,sign-off (whole),18.2,0.0,0.6,,0,6840,,e2ac6df
 top-ir-1,scu,IR only (rebuilt top-route-3 layout),10.8,0.0,1.6,,,,,0ad0aea
+handoff-1,scu,flat timing of both levels (flow extraction),3.5,0.0,1.6,,,,,240bfd3

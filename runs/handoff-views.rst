@@ -1,0 +1,159 @@
+Hand-off views and the top's Liberty against flat timing
+=========================================================
+
+Run handoff-1 wrote the hand-off views of both levels and the PLL with
+``make handoff`` and compared the top's Liberty with flat timing of the same
+layout. The final databases are those of the layout built from commit
+37e7cc9, whose layout inputs equal those of the hand-off commit: every stage
+stamp matched the checkout when the manifest was written. No layout stage ran
+again. ``make handoff`` took 39 s on 4 threads and wrote 28 files (620 MB for
+the top, 354 MB for the engine).
+
+Liberty of the top
+------------------
+
+The top's Liberty is written in one session a corner, on the engines' views of
+the same corner and on the flow's extraction, from a copy of
+``scu_func.sdc`` without its ``set_driving_cell`` line. The log of each
+session says so::
+
+    views: 1 set_driving_cell lines left out of scu_func.sdc
+    [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
+
+The AHB, ring and interrupt arcs name ``fab_clk``. The core clock is created
+on ``u_pll/CLKOUT`` and ``axi_aclk`` is a generated clock on an output, so
+neither is a clock port of the model. The model's AXI arcs therefore name
+``ref_clk``: they are the paths through the clock switch's reference branch
+(``core_ref_clk``), which runs the core only while the PLL locks. The 68
+AXI outputs that the refill engine holds constant have no arc. Nor have
+``scan_in[0]`` to ``[7]``, ``scan_out[0]`` to ``[7]``, ``test_mode`` and
+``scan_en``, which are timed against ``core_clk`` in this mode.
+
+Comparison
+----------
+
+``make handoff-compare`` measures every AHB, ring and AXI port with
+``scripts/port_figures.tcl`` twice: flat, with both levels' netlists and the
+flow's extraction of both levels (the hook of ``scripts/flat_timing.tcl``),
+and on the Liberty model in a wrapper netlist. Both sides read the
+constraints without drivers and with a 4 fF load. Each port gets a delay of 0
+against its clock, and the figures are setup and hold without the
+uncertainty, and the latest and earliest clock-to-output from the clock's
+edge at its pin. Rise and fall count apart.
+
+The first comparison left the 5% OCV derate out of the model's session. The
+inputs agreed within 0.8 ps, but the model's clock-to-output was 27 to 31 ps
+early at SS (late figure) and 26 to 30 ps late (early figure), and 14 to 16 ps
+at FF, which is 5% of the arcs. The model's delay arcs are written without
+the derate and its setup and hold arcs with it. With the derate of the
+constraints applied to cell delays in the model's session, as an integrator
+who times the block with its SDC does, the figures are these:
+
+=======  ============  =============================  ===========  ==========  =====================
+Corner   Ports         Figure                         Model, ps    Flat, ps    Largest difference
+=======  ============  =============================  ===========  ==========  =====================
+SS       AHB in        setup                          55.7         55.4        +0.8 ps
+SS       AHB in        hold                           226.8        226.8       0.0 ps
+SS       AHB out       latest clock-to-output         563.0        563.0       -0.5 ps
+SS       AHB out       earliest clock-to-output       391.0        391.2       -0.6 ps
+SS       ring in       setup                          -100.7       -100.7      0.0 ps
+SS       ring in       hold                           250.0        250.0       0.0 ps
+SS       ring out      latest clock-to-output         651.6        651.8       -0.7 ps
+SS       ring out      earliest clock-to-output       419.9        420.1       -0.7 ps
+FF       AHB in        setup                          6.1          5.9         +0.4 ps
+FF       AHB in        hold                           141.4        141.4       0.0 ps
+FF       AHB out       latest clock-to-output         300.9        300.6       +0.3 ps
+FF       AHB out       earliest clock-to-output       225.3        225.3       -0.3 ps
+FF       ring in       setup                          -79.6        -79.6       0.0 ps
+FF       ring in       hold                           152.9        152.9       0.0 ps
+FF       ring out      latest clock-to-output         340.8        340.5       +0.6 ps
+FF       ring out      earliest clock-to-output       240.3        240.5       -0.4 ps
+=======  ============  =============================  ===========  ==========  =====================
+
+Model and flat figures are the worst over the group's ports, and the
+difference is that of the port where model and flat differ most. All 110 AHB
+input, 68 AHB output, 1,056 ring input and 1,056 ring output transitions were
+timed on both sides. The AXI ports cannot be compared: the model gives them
+against ``ref_clk`` and flat timing against ``axi_aclk`` at its pin. Flat,
+the AXI inputs need 359.6 ps of setup at SS (526 ps are left inside by the
+300 ps budget) and the outputs leave at most 469.6 ps after ``axi_aclk`` at
+its pin (526 ps allowed), and at least 80.9 ps after it.
+
+Without drivers, flat hold at FF misses at 197 inputs of ring station 0 by up
+to 6.8 ps (0.6 ps at SS)::
+
+    u_ring_station_0.data_out[425]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  184.01  177.23   -6.78 (VIOLATED)
+
+With the constraints' BUFx2 driver on the ring inputs the same paths pass,
+so the ring's hold at the west edge rests on a driver at least that slow.
+The model holds the same figure (152.9 ps at FF), so an integrator who times
+with it sees the miss for a faster driver.
+
+Flat timing with the drivers
+----------------------------
+
+``make flat-timing`` with the flow's netlists and extraction of both levels
+(``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_ENGINE_NETLIST`` and
+``FLAT_ENGINE_SPEF`` set to the ECO stage's files) and
+``FLAT_HOOK=scripts/pll_pins.tcl`` passed every item:
+
+=====  ======  ==========  =========  ================  ================  =========
+Mode   Corner  Setup, ps   Hold, ps   Insertion max     Insertion min     Skew, ps
+=====  ======  ==========  =========  ================  ================  =========
+func   SS      +3.47       +18.09     500.97 ps         389.37 ps         111.60
+func   FF      +237.82     +1.56      309.28 ps         237.92 ps         71.36
+shift  SS      +4842.32    +18.09
+shift  FF      +4918.30    +1.56
+=====  ======  ==========  =========  ================  ================  =========
+
+Insertion and skew count 59,253 clock pins from ``u_pll/CLKOUT``, the 32
+macros among them. The worst setup path at SS ends at the lock-up latch of
+scan chain 8 on the reference branch (``core_ref_clk``), a half cycle of
+10 ns. The worst hold path at FF runs from ``ring_in_data[160]`` into ring
+station 0 (+1.56 ps), and the AXI outputs hold with 32.20 ps against
+``axi_aclk`` at its pin. These figures rest on the
+flow's extraction. The top's last sign-off run (top-signoff-3, commit
+e2ac6df) read +18.2 ps of setup and +0.6 ps of hold on sign-off's own
+extraction, and flat timing on it gave +12.0 ps and +0.6 ps.
+
+At the PLL (``pll_pins.txt``), ``REFCLK`` is reached 534.65 to 601.72 ps after
+the ``ref_clk`` pin at SS and 314.41 to 353.26 ps at FF. ``DIV`` and
+``RESET`` hold their 100 ps hold at FF with at least 3.20 ps (``DIV[5]``) and
+their 200 ps setup with over 9.4 ns at SS. ``LOCK`` reaches its synchronizer
+with 985.95 ps left of its 1,000 ps bound at SS.
+
+Checks seen to fail
+-------------------
+
+Each new check of ``make handoff`` was run once on a bad input and failed:
+
+* a PLL Liberty edited to differ from its generator::
+
+    handoff: analog_pll_ss.lib differs from views/pll/analog_pll_ss.lib
+
+* a layout input changed after its stage ran (a blank line added to
+  ``flow/scripts/scan_stitch.tcl``)::
+
+    handoff manifest: changed since its stage ran: scu/place.sum: flow/scripts/scan_stitch.tcl
+    handoff manifest: 2 layout inputs differ from the databases' stamps
+
+* an abstract with the ``axi_aclk`` pin moved off the die edge::
+
+    top abstract: a signal pin lies off the die edge
+
+What was not run or compared
+----------------------------
+
+* The engine's Liberty was not compared with flat timing in this run, and
+  neither level was compared at TT or in shift mode.
+* The AXI ports of the top's model were not compared (see above).
+* Sign-off was not run on the hand-off views. The LEF abstracts were read by
+  OpenROAD with the kit's technology LEF, but the top's LEF was not checked
+  against its GDS, and the GDS files were not checked by DRC or LVS here.
+* The three SPEF files of each level hold the one extraction of the flow,
+  since ASAP7 has one set of RC rules. Sign-off extracts again, so its
+  figures differ from these by a few ps.
+* The bumps in the top's LEF follow the present power sources of the
+  sign-off configuration. The bump pattern and the grid are being redesigned,
+  and this run's IR figures are not measured (the last are in top-signoff-3
+  and top-ir-1).
