@@ -113,7 +113,7 @@ from an empty build folder at commit 0ad0aea, the slack check passes 45 of
 | [Interfaces and registers](doc/interface.rst) | ports, registers, command lines and data formats of both levels |
 | [Engine operation](doc/engine.rst) | fibers, tokens, co-iteration, lane arithmetic, rate and its bounds |
 | [Design review](doc/design_review.rst) | findings against the plan and the test or run that covers each |
-| [Integration notes](doc/integration.rst) | hand-off views and the PLL's placement, supply and timing |
+| [Integration notes](doc/integration.rst) | hand-off views, the PLL's placement, supply and timing, and the budgets |
 | [Runs](runs/) | the table of layout runs and a record of each run that decided something |
 
 ## Building and testing
@@ -133,7 +133,11 @@ and PLL checks, the proof of each routed netlist against the RTL, the layout,
 timing, power and IR checks of `signoff` on both routed levels, and the flat
 timing of the two levels together. The whole sign-off runs are not part of
 CI; `make signoff-engine` and then `make signoff-top` run them, the top's
-run reading the engine's from build/signoff/scu_engine. `make help` lists
+run reading the engine's from build/signoff/scu_engine. `make handoff`
+writes the hand-off views of both levels and the PLL (GDS, LEF, Liberty,
+netlist, SPEF and SDC) with a manifest into `build/handoff/` from the final
+databases, and `make handoff-compare` times the top's Liberty against flat
+timing ([runs/handoff-views.rst](runs/handoff-views.rst)). `make help` lists
 the other targets. Results go under `build/`.
 
 The project needs these installed tools:
