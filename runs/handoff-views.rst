@@ -6,8 +6,9 @@ Run handoff-1 wrote the hand-off views of both levels and the PLL with
 layout. The final databases are those of the layout built from commit
 37e7cc9, whose layout inputs equal those of the hand-off commit: every stage
 stamp matched the checkout when the manifest was written. No layout stage ran
-again. ``make handoff`` took 39 s on 4 threads and wrote 28 files (620 MB for
-the top, 354 MB for the engine).
+again. ``make handoff`` took 39 s and 44 s in two runs on 4 threads, and
+wrote 28 files (620 MB for the top, 354 MB for the engine). The manifest of
+the second names commit 6885676.
 
 Liberty of the top
 ------------------
@@ -18,7 +19,10 @@ the same corner and on the flow's extraction, from a copy of
 session says so::
 
     views: 1 set_driving_cell lines left out of scu_func.sdc
-    [WARNING LPN-0006] write_timing_model leaves out path exceptions with -through or -to: the model may be too tight.
+
+The view writer warns that it leaves out path exceptions with ``-through`` or
+``-to`` (tools/README.rst), so the model may be tighter than the constraints
+at such paths. None of the compared ports showed it.
 
 The AHB, ring and interrupt arcs name ``fab_clk``. The core clock is created
 on ``u_pll/CLKOUT`` and ``axi_aclk`` is a generated clock on an output, so
