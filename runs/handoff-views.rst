@@ -10,6 +10,14 @@ again. ``make handoff`` took 39 s and 44 s in two runs on 4 threads, and
 wrote 28 files (620 MB for the top, 354 MB for the engine). The manifest of
 the second names commit 6885676.
 
+Read with KLayout, the top's GDS has one top cell ``scu`` and holds the
+engine's layout (697,058 shapes in ``scu_engine``, 260 x 103 um), while
+``analog_pll`` and the SRAM macros are empty cells, as the hand-off notes
+say. OpenROAD reads the three LEF files with the kit's technology LEF: the
+top has 1,878 signal pins (700 north, 122 south, 528 west, 528 east) and
+M1 to M7 blocked, the engine 623 signal pins and M1 to M6 blocked, and each
+has VDD and VSS.
+
 Liberty of the top
 ------------------
 
