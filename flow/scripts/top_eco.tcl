@@ -21,6 +21,25 @@ foreach pin [get_pins -hierarchical */SI] {
     if {$slack < $margin} { lappend short [list [get_full_name $pin] $slack] }
 }
 puts "eco: [llength $short] scan inputs under $margin ps of hold slack"
+
+# find reset and scan enable pins that a port drives and that miss hold or
+# removal by the margin
+# These are the first stages of the reset synchronizers and the scan enables
+# of flops beside the ports. Their setup and recovery checks have a whole
+# reference or shift period, so a delay in front leaves them far from it.
+set short_resets 0
+foreach pin [get_pins -hierarchical {*/RESETN */SETN */SE}] {
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
+    set path [find_timing_paths -to $pin -path_delay min]
+    set start [get_full_name [get_property $path startpoint]]
+    if {[llength [get_ports -quiet $start]] == 0} continue
+    if {$slack < $margin} {
+        lappend short [list [get_full_name $pin] $slack]
+        incr short_resets
+    }
+}
+puts "eco: $short_resets reset and scan enable pins under $margin ps of hold slack"
 foreach item $short { puts "eco:   [lindex $item 0] [format %.1f [lindex $item 1]] ps" }
 
 # find signal ports without a buffer of their own
