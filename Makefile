@@ -18,8 +18,7 @@ include scripts/flat.mk
 CHECKS = build/checks
 
 .PHONY: all model cases check-cases function-engine function-top mutants-engine mutants-top ci help \
-    ci-function ci-engine ci-top layout-engine layout-top \
-    coverage-engine coverage-top flat-timing-ci check-pll-top-routed
+    ci-function ci-engine ci-top coverage-engine coverage-top check-bumps check-pll-layout signoff
 
 all: place-engine place-top
 
@@ -31,6 +30,7 @@ help:
 	@echo "make function-top     lock, design and bench checks of scu"
 	@echo "make ci               everything CI runs"
 	@echo "make handoff          hand-off views of both levels and the PLL in build/handoff"
+	@echo "make signoff          whole sign-off of the engine and then the top, flat timing and the PLL check"
 
 # reference model
 model:
@@ -52,31 +52,50 @@ function-top:
 	signoff run signoff/scu.toml --only lock,design,bench --out $(CHECKS)/function-top
 
 mutants-engine:
-	signoff run signoff/scu_engine.toml --only mutants -j 6 --out $(CHECKS)/mutants-engine
+	signoff run signoff/scu_engine.toml --only mutants -j 4 --out $(CHECKS)/mutants-engine
 
 mutants-top:
-	signoff run signoff/scu.toml --only mutants -j 6 --out $(CHECKS)/mutants-top
+	signoff run signoff/scu.toml --only mutants -j 4 --out $(CHECKS)/mutants-top
 
 # Everything CI runs. A check fails CI unless signoff/pending lists its miss.
-ci: ci-function ci-engine ci-top
+# The sign-off runs of the routed levels (IR, power, routed timing, DRC) and
+# the flat timing on them belong to make signoff, not to CI.
+# The checks of the RTL run beside the layout flow, each group in order. The
+# former's log is printed once both end.
+ci:
+	@mkdir -p $(CHECKS)
+	@$(MAKE) --no-print-directory -k ci-function > $(CHECKS)/ci-function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory -k ci-engine ci-top; layout=$$?; \
+	wait $$function; status=$$?; cat $(CHECKS)/ci-function.log; \
+	echo "ci: checks of the RTL exit $$status, layout and its checks exit $$layout"; \
+	test $$status -eq 0 -a $$layout -eq 0
 
-ci-function: model check-cases selftest-checks selftest-pll function-engine function-top coverage-engine coverage-top \
-    mutants-engine mutants-top
+ci-function: model check-cases check-bumps selftest-checks selftest-pll function-engine function-top \
+    coverage-engine coverage-top mutants-engine mutants-top
 
 ci-engine: final-engine early-engine check-floorplan-engine check-slvt-engine timing-engine-place check-slack-engine \
-    xcheck-engine scan-shift-engine selftest-scan equivalence-engine equivalence-engine-routed layout-engine
+    xcheck-engine scan-shift-engine selftest-scan equivalence-engine equivalence-engine-routed
 
 ci-top: final-top early-top check-floorplan-top check-slvt-top timing-top-place check-slack-top xcheck-top scan-shift-top \
-    spine-cuts-top equivalence-top-routed layout-top flat-timing-ci check-pll-top-routed
+    spine-cuts-top equivalence-top-routed check-pll-layout
 
-# layout checks of the routed levels under the sign-off command
-layout-engine: final-engine
-	signoff run signoff/scu_engine.toml --only placement,macros,grid,routing,slack,constrained,exceptions -j 4 \
-	    --out $(CHECKS)/layout-engine
+# PLL keep-out and wires of the routed top; its pin drop needs the sign-off run
+check-pll-layout: final-top
+	$(MAKE) --no-print-directory check-pll-top PLL_SIGNOFF_RUN=none
 
-layout-top: final-top final-engine
-	signoff run signoff/scu.toml --only placement,macros,grid,routing,slack,constrained,exceptions,power,ir -j 4 \
-	    --out $(CHECKS)/layout-top
+# bump feed points of the top's sign-off configuration against their generator
+check-bumps:
+	$(PYTHON) scripts/bump_sources.py signoff/scu.toml --check
+
+# Whole sign-off: the engine first, since the top reads its run, then the
+# top, the flat timing of both runs and the PLL's keep-out and pin drop.
+# SIGNOFF_FLAGS=--record records a clean run in runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+signoff: final-engine final-top
+	signoff run signoff/scu_engine.toml -j 4 $(SIGNOFF_FLAGS) --out $(ENGINE_SIGNOFF_OUT)
+	signoff run signoff/scu.toml -j 4 $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(TOP_SIGNOFF_OUT) FLAT_ENGINE_RUN=$(ENGINE_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory check-pll-top PLL_SIGNOFF_RUN=$(TOP_SIGNOFF_OUT)
 
 # coverage of the benches, from the RTL freeze on
 coverage-engine:
@@ -85,12 +104,3 @@ coverage-engine:
 coverage-top:
 	signoff run signoff/scu.toml --only coverage --out $(CHECKS)/coverage-top
 
-# flat timing on the netlists and parasitics of the layout runs above
-flat-timing-ci: layout-top layout-engine
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(CHECKS)/layout-top FLAT_ENGINE_RUN=$(CHECKS)/layout-engine \
-	    FLAT_OUT=$(CHECKS)/flat
-
-# PLL keep-out over the routed top's cells and wires, and the drop at its
-# supply pins from the top's layout run
-check-pll-top-routed: layout-top
-	$(PYTHON) scripts/check_pll.py $(CHECKS_FLOW)/scu/final.def --lef $(PLL_ENGINE_LEF) --signoff-run $(CHECKS)/layout-top
