@@ -8,6 +8,14 @@ set ::layout_constraints 1
 source [file join [file dirname [info script]] scu_func.sdc]
 unset_case_analysis [get_ports scan_en]
 
+# scan enable timed for hold only
+# Left free, scan_en reaches every scan flop's SE pin within one functional
+# period and missed setup by 420 ps after the tree, so the repair went by
+# those ends and stopped short on the real ones (grid-4). The functional
+# mode holds scan_en at 0 and shift mode times it at the 10 ns shift period,
+# both in sign-off's own files, so the layout drops only its setup check.
+set_false_path -setup -from [get_ports scan_en]
+
 # reset releases timed for hold as in shift mode
 # Shift mode times each reset port into its synchronizer against the port's
 # own tree, where the functional constraints have no hold check. Without it
