@@ -18,7 +18,7 @@ include scripts/flat.mk
 CHECKS = build/checks
 
 .PHONY: all model cases check-cases function-engine function-top mutants-engine mutants-top ci help \
-    ci-function ci-engine ci-top coverage-engine coverage-top check-bumps check-pll-layout signoff
+    ci-function ci-engine ci-top coverage-engine coverage-top check-sources check-pll-layout signoff
 
 all: place-engine place-top
 
@@ -70,7 +70,7 @@ ci:
 	echo "ci: checks of the RTL exit $$status, layout and its checks exit $$layout"; \
 	test $$status -eq 0 -a $$layout -eq 0
 
-ci-function: model check-cases check-bumps selftest-checks selftest-pll function-engine function-top \
+ci-function: model check-cases check-sources selftest-checks selftest-pll function-engine function-top \
     coverage-engine coverage-top mutants-engine mutants-top
 
 ci-engine: final-engine early-engine check-floorplan-engine check-slvt-engine timing-engine-place check-slack-engine \
@@ -80,12 +80,15 @@ ci-top: final-top early-top check-floorplan-top check-slvt-top timing-top-place 
     spine-cuts-top equivalence-top-routed check-pll-layout
 
 # PLL keep-out and wires of the routed top; its pin drop needs the sign-off run
+# The check exits 3 when it judged all but the pin drop.
 check-pll-layout: final-top
-	$(MAKE) --no-print-directory check-pll-top PLL_SIGNOFF_RUN=none
+	$(PYTHON) scripts/check_pll.py $(PLL_TOP_DEF) --lef $(PLL_ENGINE_LEF) --signoff-run none; status=$$?; \
+	if [ $$status -eq 3 ]; then echo "check-pll-layout: pin drop left to make signoff"; status=0; fi; exit $$status
 
-# bump feed points of the top's sign-off configuration against their generator
-check-bumps:
-	$(PYTHON) scripts/bump_sources.py signoff/scu.toml --check
+# supply feed points of the sign-off configurations against their generator
+check-sources:
+	$(PYTHON) scripts/supply_sources.py top signoff/scu.toml --check
+	$(PYTHON) scripts/supply_sources.py engine signoff/scu_engine.toml --check
 
 # Whole sign-off: the engine first, since the top reads its run, then the
 # top, the flat timing of both runs and the PLL's keep-out and pin drop.

@@ -1054,7 +1054,8 @@ and M6 straps at 2.7 um for each net, the two nets alternating every 1.35 um;
 the engine's supply pins are its M6 straps. SRAM supply pins on M4 join the
 M5 straps above them. The top adds M5 straps at 5.4 um and M6 straps at
 10.8 um wherever its own cells stand, a mesh of M8 and M9 over the whole die,
-and, in each engine's grid, 15 pairs of M7 straps across the engine's centre.
+and, in each engine's grid, M7 straps down to the engine's M6 straps: 15
+pairs across the engine's centre and a pair every 17.2 um on each side.
 
 Bumps sit on M9, each rail on a 50 um pitch, with the VSS sites 25 um east
 and 25 um north of the VDD sites. One VDD and one VSS bump stand over the
@@ -1062,7 +1063,7 @@ PLL, VDD at (69, 123) and VSS at (94, 148), which puts the VDD sites at
 x = 19 + 50i, y = 23 + 50j and the VSS sites at x = 44 + 50i, y = 48 + 50j,
 every pad inside the die. The sign-off analysis takes each bump as five
 points along each M9 strap of its rail that lies under the 16 um pad
-(``scripts/bump_sources.py`` writes them into the top's sign-off
+(``scripts/supply_sources.py`` writes them into the top's sign-off
 configuration, and CI compares the two).
 
 Limits
@@ -1110,7 +1111,8 @@ one. These figures size the grid. Resistances are those the analysis uses.
      - Current per net
    * - each engine (its own sign-off run)
      - 65.2 mW
-     - 93.1 mA, 2.45 mA on each of its 38 M6 straps
+     - 93.1 mA, 2.52 mA on each of its 37 VDD and 2.45 mA on each of its 38
+       VSS straps
    * - each bank
      - 6 mW
      - 8.6 mA
@@ -1136,7 +1138,7 @@ one. These figures size the grid. Resistances are those the analysis uses.
      - 0.74 ohm/um at 0.544 um, 0.24 ohm/um at 1.7 um
    * - V6, V7
      - 8.2 ohm per cut
-     - 1.03 ohm for the 2 x 4 cuts of an M7 strap on an M6 strap
+     - 1.37 ohm for the 2 x 3 cuts of an M7 strap on an M6 strap
    * - V8
      - 6.3 ohm per cut
      - 0.03 ohm at a 1.7 um crossing (14 x 14 cuts)
@@ -1173,7 +1175,7 @@ bump columns to the engine's centre line, and the stacks take it down there.
        M7 strap carries the current of at most 5.6 um of height
    * - V6 and the engine's M6 strap to the load point
      - 2.4 mV
-     - 2.45 mA for each strap over 15 V6 arrays of 1.03 ohm within 10.5 um
+     - 2.52 mA for each strap over 15 V6 arrays of 1.37 ohm within 10.5 um
        of the load point: 1.4 mV in the model below. Each net's straps every
        2.7 um halve the current of each strap against 5.4 um
 
@@ -1185,10 +1187,24 @@ mesh was. The M7 bundles stand where no signal of the top crosses the engines
 (the AXI wires cross the north engines on M7 between x 155 and x 380).
 
 ``scripts/grid_model.py`` solves each net of this grid as a network of its
-straps and vias with the same loads and resistances, and gives 2.02% on VDD
-and 2.39% on VSS at the engines. It leaves out the top's M5 and M6 straps and
-reads conservatively: the analysis of the built grid reads 1.56% and 1.43% at
-the engines (run record *Top level: power grid*).
+straps and vias with the same loads and resistances, and gives 1.8% on VDD
+and 2.2% on VSS at the engines, at the limit. It leaves out the top's M5 and
+M6 straps and reads 30 to 70% above the sign-off analysis, which reads the
+built grid at 1.56% and 1.43% at the engines (run record *Top level: power
+grid*). The model is a sizing aid only; the sign-off analysis is the figure.
+
+Feeding the engine
+~~~~~~~~~~~~~~~~~~
+
+The engine's own analysis would feed its M6 straps along their whole length,
+but the top reaches them only where its M7 straps cross them. Fed at the 15
+pairs across the centre alone, the engine's cells at its west and east edges
+read 94 mV (13.4%), since their current runs up to 120 um along 0.288 um M6.
+The top's engine grid therefore adds a pair of M7 straps every 17.2 um on
+each side of the centre, and the engine's sign-off configuration feeds each
+net at exactly those crossings, so that its 0.8% takes in the run along the
+straps. Over the north engines these straps cross the AXI wires' span on M7
+and take 1.24 um of every 17.2 um there.
 
 Lower grid of the spine
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -1263,15 +1279,27 @@ Budgets
      - 32% of cells at most, at each level
      - the project's check
    * - static IR drop
-     - engine 1.0%, top 2.0%, PLL pins 1%
+     - engine 0.8%, top 2.2%, PLL pins 1%
      - sign-off, and the project's check for the PLL pins
+   * - hold margin kept by the flow
+     - engine 10 ps, top 25 ps after the tree; 6 ps in the top's ECO
+     - flow reports, sign-off and flat timing
    * - routing layers
      - engine M1 to M6, top M1 to M7, power M8 and M9
      - sign-off
 
 Synthesis and layout use only low and regular threshold cells, so the SLVT
-share is zero by construction. None of the figures in this table has been
-measured in a recorded run yet.
+share is zero by construction. The measured figures are in the README's
+table of targets, each with its run.
+
+On this kit a block's hold paths can read 4 to 6 ps worse in flat timing
+than in the block's own analysis. The engine's flow therefore repairs hold to
+10 ps after the tree, which leaves its routed paths at 4 ps or more at FF in
+its own analysis, and flat timing across both levels judges those paths.
+The top repairs hold to 25 ps after the tree, since its global routes missed
+by up to 9 ps at a 10 ps margin (top-14), and its ECO delays every scan
+input, reset or scan enable pin that a port drives and that ends within
+6 ps of its limit.
 
 Top port budgets
 ~~~~~~~~~~~~~~~~

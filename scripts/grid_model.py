@@ -165,7 +165,7 @@ def build(grid, net):
             probes.setdefault(name, []).append(c)
             for x, w7, y70, y71 in m7:
                 if y70 <= y <= y71 and x0 < x < x1:
-                    rows = int((w6 - 0.032) / 0.08) + 1
+                    rows = int((w6 - 0.032 - 0.04) / 0.08) + 1
                     columns = int((w7 - 0.032) / 0.34) + 1
                     a = N.on(key, x, ("M6", name, y, x))
                     b = N.on(("M7", x, y70), y, ("M7", x, y))
@@ -238,8 +238,10 @@ def derived(pairs7=15, spine_m8_pitch=21.6):
         out = []
         for name in ENGINES:
             x0, y0, x1, y1 = engine_rect(name)
-            first = x0 + 119.85 + (0.7 if net == "VDD" else 0.0)
-            out += [(first + 1.4 * i, 0.544, y0 + CORE, y1 - CORE) for i in range(pairs7)]
+            step = 0.7 if net == "VDD" else 0.0
+            firsts = ([8.0 + 17.2 * k for k in range(7)] + [119.85 + 1.4 * k for k in range(pairs7)]
+                      + [148.8 + 17.2 * k for k in range(7)])
+            out += [(x0 + first + step, 0.544, y0 + CORE, y1 - CORE) for first in firsts]
         return out
 
     def bumps(net):

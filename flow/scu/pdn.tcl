@@ -41,13 +41,16 @@ add_pdn_connect -grid top -layers {M5 M6}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# engines: M7 straps across the centre, the full M8 mesh
+# engines: M7 straps down to the M6 straps, the full M8 mesh
 # The sign-off drop analysis draws each engine's current at its centre on
-# every M6 strap, so 15 pairs of M7 straps (21 um) cross the engine there and
-# take every M6 strap of their net down from the M8 mesh. They stay clear of
-# the AXI wires, which cross the north engines on M7 east of x 155.
+# every M6 strap, so 15 pairs of M7 straps (21 um) cross the engine there.
+# A pair every 17.2 um on each side feeds the rest of the engine, whose cells
+# would otherwise draw their current up to 120 um along the M6 straps; over
+# the north engines these take 1.24 um of every 17.2 um from the AXI wires.
 define_pdn_grid -name engine -voltage_domains CORE -macro -cells {scu_engine} -halo {0 0 0 0}
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.156 -pitch 17.2 -offset 8.0 -number_of_straps 7
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.156 -pitch 1.4 -offset 119.85 -number_of_straps 15
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 0.156 -pitch 17.2 -offset 148.8 -number_of_straps 7
 add_pdn_stripe -grid engine -layer M8 -width 1.7 -spacing 1.078 -pitch 5.556 -offset 2.0
 add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid engine -layers {M7 M8} -cut_pitch 0.078
