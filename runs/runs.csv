@@ -51,3 +51,10 @@ top-route-3,scu,detailed route,10.8,0.0,1.6,,,,,e2ac6df
 top-signoff-3,scu,sign-off (whole),18.2,0.0,0.6,,0,6840,,e2ac6df
 top-ir-1,scu,IR only (rebuilt top-route-3 layout),10.8,0.0,1.6,,,,,0ad0aea
 handoff-1,scu,flat timing of both levels (flow extraction),3.5,0.0,1.6,,,,,240bfd3
+grid-1,scu,IR only (routed; engines 1.56%/1.43%),14.1,0.0,0.8,0,,,,0edb064
+grid-2,scu,IR only (routed; VSS not run),30.3,0.0,1.1,0,,,,0edb064
+grid-3,scu,IR only (routed; 1.746%/1.691%),3.3,0.0,2.6,0,,,,0edb064
+engine-signoff-4,scu_engine,sign-off (whole),27.8,0.0,0.6,0,0,10797,71166,29d4a53
+engine-ir-feeds,scu_engine,IR only (fed at the top's stacks; 0.615%/0.572%),,,,,,,,a1a9774
+grid-4,scu,global route (route gate stopped it; layout constraints of 29d4a53),-42.8,,,0,,,,a1a9774
+grid-5,scu,detailed route and ECO,42.2,0.0,1.5,0,0,,,a1a9774
