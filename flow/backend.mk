@@ -132,7 +132,7 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/top_eco.tcl flo
 	ECO_LIBS="$(subst $(ENGINE_VIEWS)/,$(ENGINE_SHIFT_VIEWS)/,$(call orfs_var,scu,BC_LIB_FILES))" \
 	ECO_FILL_CELLS="$(call orfs_var,scu,FILL_CELLS)" ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
 	ECO_CLOCK_DELAY_PINS="$(TOP_CLOCK_DELAY_PINS)" ECO_CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L \
-	ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R \
+	ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_CONSTANT_PORTS=test_mode \
 	ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN_PS) ECO_REPORTS=$(TOP_ECO_REPORTS) PLATFORM_DIR=$(ASAP7) \
 	$(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit flow/scripts/top_eco.tcl > $(TOP)/eco.log 2>&1 || (tail -20 $(TOP)/eco.log; exit 1)
 	@grep "^eco:" $(TOP)/eco.log

@@ -40,6 +40,19 @@ foreach pin [get_pins -hierarchical {*/RESETN */SETN */SE}] {
     }
 }
 puts "eco: $short_resets reset and scan enable pins under $margin ps of hold slack"
+
+# find PLL inputs that miss hold by the margin
+# DIV and RESET must hold 100 ps after REFCLK, and the reference period of
+# 10 ns leaves their setup far from its limit.
+set short_pll 0
+foreach pin [get_pins u_pll/*] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slack [get_property $pin slack_min]
+    if {$slack eq "" || $slack eq "INF" || $slack >= $margin} continue
+    lappend short [list [get_full_name $pin] $slack]
+    incr short_pll
+}
+puts "eco: $short_pll PLL inputs under $margin ps of hold slack"
 foreach item $short { puts "eco:   [lindex $item 0] [format %.1f [lindex $item 1]] ps" }
 
 # find signal ports without a buffer of their own
@@ -110,6 +123,44 @@ foreach port $bare_ports {
     puts "eco: buffered $port"
     incr index
 }
+
+# buffer the nets that both modes hold constant
+# The flow's repair leaves nets under case analysis alone, so test_mode
+# reached the engines and the reset and clock bypasses from one port buffer
+# at 0.67 ns of slew (grid-5). Their case is lifted, every other net and
+# every cell is held, and one repair buffers them alone.
+set before [dict create]
+foreach inst [$block getInsts] { dict set before [$inst getName] 1 }
+set constant_nets {}
+foreach port $::env(ECO_CONSTANT_PORTS) {
+    unset_case_analysis [get_ports $port]
+    set port_net [[$block findBTerm $port] getNet]
+    lappend constant_nets [$port_net getName]
+    foreach pin [$port_net getITerms] {
+        foreach out [[$pin getInst] getITerms] {
+            if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend constant_nets [[$out getNet] getName] }
+        }
+    }
+}
+foreach net [$block getNets] {
+    if {[lsearch -exact $constant_nets [$net getName]] < 0} { $net setDoNotTouch 1 }
+}
+foreach inst [$block getInsts] { $inst setDoNotTouch 1 }
+estimate_parasitics -placement
+repair_design -verbose
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+set repair_cells 0
+foreach inst [$block getInsts] {
+    $inst setDoNotTouch 0
+    if {[dict exists $before [$inst getName]]} continue
+    foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend touched [$net getName] }
+    }
+    incr repair_cells
+    incr index
+}
+puts "eco: $repair_cells cells buffer the constant nets [lsort -unique $constant_nets]"
 
 # delay the clock of named sinks that the tree reaches earliest
 # The tree builder hangs a few sinks on early branches; a buffer in front of
