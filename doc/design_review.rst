@@ -5,7 +5,10 @@ The plan was reviewed against the requirements before design work began, by
 working concrete cases through it. The table keeps each finding, what was done
 about it and the test or run that shows the result. Findings R2-1 to R2-4 come
 from a second reading of the plan and the requirements; like the first, it ran
-nothing. "Open" in the last column means that the test or run exists but does
+nothing. Findings R3-1 to R3-5 come from a review of the top's first routed
+layout against its IR results, and G-1 to G-6 from an independent review of
+the derived supply grid, made on the check's own current and voltage files,
+the layout database and engine IR and DRC runs of its own. "Open" in the last column means that the test or run exists but does
 not pass yet, or does not exist yet; signoff/pending and the README list those.
 
 .. list-table::
@@ -181,3 +184,100 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
      - The engine's port budgets in its sign-off configuration, which the
        engine's sign-off meets, and flat timing across both levels on the
        sign-off runs' parasitics: setup +12.6 ps at SS, hold +1.6 ps at FF.
+   * - R3-1
+     - Each rail reaches an engine only where one of its M9 straps crosses the
+       engine's M6 straps, 50 um apart, so the engines' centres, where the
+       analysis draws their current, lie 21 to 24 um from the nearest stack
+       along 0.288 um M6 (12.9% and 14.5% against 2.2%).
+     - serious
+     - The engine's M6 straps carry the nets every 1.35 um (2.7 um a net).
+       The top's engine grid lays 15 pairs of M7 straps across each engine's
+       centre, joined to every M6 strap of their net and to a full M8 mesh
+       over the engine (*Specification*, section "Power").
+     - IR-only runs grid-1 to grid-4 (run record *Top level: power grid*):
+       the engines read 10.8 mV at most on VDD and 10.0 mV on VSS against
+       15.4 mV; the engine's own run passes.
+   * - R3-2
+     - Doubling the M8 and M9 straps also doubled the spine's stacks from M5
+       to M8, which overflowed global route.
+     - moderate
+     - The M8 and M9 mesh is dense (1.7 um straps, nets every 2.778 um), but
+       over the spine the top keeps M8 pairs only every 21.6 um, between its
+       M6 straps; the engines and the PLL take the full M8 mesh from their
+       own grids.
+     - Global route of grid-1 to grid-4 within the route gate (68 to 72 edges
+       over the adjusted capacity, against 73 before).
+   * - R3-3
+     - The top's own cells read 5.2% on VSS in the crossbar between the banks
+       under M5 straps of 0.12 um every 10.8 um.
+     - serious
+     - The spine's M5 straps stand every 5.4 um, as in the engine. Cells
+       midway between straps 10.8 um apart read 6.6 mV above cells beside
+       one (grid-2). M6 stays at 10.8 um. Global route: M5 to M7 usage in
+       the run record.
+     - grid-3: the worst cell of the top reads 12.2 mV (1.75%) on VDD and
+       11.8 mV (1.69%) on VSS.
+   * - R3-4
+     - The bumps no longer stood over the PLL's supply pins.
+     - moderate
+     - The bump pattern is set by the PLL: VDD at (69, 123) and VSS at
+       (94, 148) over its bars, the PLL view's bars moved under M9 straps of
+       their nets, and the feed points are written by a script that CI
+       compares with the sign-off configuration.
+     - ``make check-sources`` in CI; the PLL pin drop in ``make signoff``
+       (grid-3: 3.51 mV and 0.59 mV against 6.3 mV).
+   * - R3-5
+     - Hold at the top is +0.6 ps at FF, and a block loses 4 to 6 ps of hold
+       in flat timing.
+     - moderate
+     - The flow's hold margins are stated in *Specification*, section
+       "Budgets"; the top's ECO also delays reset and scan enable pins that a
+       port drives and that end within 6 ps of their limit.
+     - Routed timing of each grid run, the top's sign-off run and flat
+       timing on it.
+   * - G-1
+     - Fed only at the 15 pairs across its centre, the engine's own drop is
+       94 mV (13.4%) at its edges, while both levels' checks pass, since
+       the engine's check fed its M6 pins along their whole length.
+     - serious
+     - A pair of M7 straps every 17.2 um on each side of the centre, and the
+       engine's sign-off configuration feeds each net at exactly the top's
+       V6 crossings.
+     - The engine's IR check with those feed points (engine-ir-feeds).
+   * - G-2
+     - A row of VSS feed points lay beyond the ends of the M9 straps, so the
+       VSS check did not run (grid-2).
+     - serious
+     - The M9 straps reach the die's edges.
+     - grid-3 onwards; the check rejects a feed point off its net's wires.
+   * - G-3
+     - The engines' drop depends on whether a bump column of the net lies
+       inside the centre bundle (VDD 10.8 mV at engines 0 and 2, 5.8 mV at
+       1 and 3; VSS the other way round).
+     - minor
+     - None beyond the spread M7 pairs, which also pass under bump columns;
+       the margin to 15.4 mV stays in the IR runs.
+     - IR runs grid-3 and grid-4.
+   * - G-4
+     - The sizing model counted 8 V6 cuts where the layout has 6, spread the
+       spine's M8 at the old pitch, and reads the PLL load at 3 mW where the
+       check draws 6 mW (its Liberty power and the limit's 3 mW).
+     - minor
+     - Model corrected for the cuts, the pitch and the spread M7 pairs; the
+       specification states that the model is a sizing aid and the check is
+       the figure. The PLL load is left as the check reads it.
+     - ``python3 scripts/grid_model.py``
+   * - G-5
+     - The derivation gave 38 straps for each net; the engine has 37 VDD
+       and 38 VSS straps.
+     - minor
+     - *Specification*, section "Power", corrected.
+     - the engine's LEF abstract
+   * - G-6
+     - The PLL grid's VDD M8 ends 1.0 um from the spine's, exactly at the
+       spacing limit, and one via at the PLL's east edge has a single column
+       of cuts with 16 nm enclosure.
+     - minor
+     - None: the spacing meets the rule and the enclosure rules are among
+       those a stock block breaks, which sign-off does not judge.
+     - the top's DRC in its sign-off run

@@ -58,3 +58,4 @@ engine-signoff-4,scu_engine,sign-off (whole),27.8,0.0,0.6,0,0,10797,71166,29d4a5
 engine-ir-feeds,scu_engine,IR only (fed at the top's stacks; 0.615%/0.572%),,,,,,,,a1a9774
 grid-4,scu,global route (route gate stopped it; layout constraints of 29d4a53),-42.8,,,0,,,,a1a9774
 grid-5,scu,detailed route and ECO,42.2,0.0,1.5,0,0,,,a1a9774
+handoff-2,scu,hand-off views (make handoff; 28 files; no comparison),,,,,,,,a46c606
