@@ -59,3 +59,7 @@ engine-ir-feeds,scu_engine,IR only (fed at the top's stacks; 0.615%/0.572%),,,,,
 grid-4,scu,global route (route gate stopped it; layout constraints of 29d4a53),-42.8,,,0,,,,a1a9774
 grid-5,scu,detailed route and ECO,42.2,0.0,1.5,0,0,,,a1a9774
 handoff-2,scu,hand-off views (make handoff; 28 files; no comparison),,,,,,,,a46c606
+top-signoff-4,scu,sign-off (whole; SIGNOFF PASS),44.2,0.0,0.5,0,0,6787,31524,a46c606
+flat-4,scu,flat timing of both levels (engine-signoff-4 and top-signoff-4),26.1,0.0,0.3,,,,,a46c606
+ci-2,all,CI on a clean clone (17 min 13 s; passed),,,,,,,,c2bbe9a
+ci-3,all,CI on a clean clone (17 min 44 s; passed),,,,,,,,74cc906

@@ -1,4 +1,21 @@
 name,figure,value
+scu,bench_match_rate_permille,1000
+scu,bench_read_latency_cycles,5
+scu,bench_workload_end_ns,3217
+scu,bench_workload_start_ns,2427
+scu,cell_area_um2,6786.61
+scu,core_area_um2,159754
+scu,die_area_um2,223584
+scu,excepted_endpoints,55288
+scu,exceptions,26
+scu,hold_slack_ns,0.000485
+scu,max_delays_ns,13.553
+scu,period_ns,10
+scu,power_mw,327.422
+scu,setup_slack_ns,0.044231
+scu,synth_cells,31524
+scu,timed_endpoints,51226
+scu,wire_length_um,1.29897e+06
 scu_engine,bench_match_rate_permille,1000
 scu_engine,bench_read_latency_cycles,5
 scu_engine,bench_workload_end_ns,1905

@@ -147,5 +147,61 @@ ECO, setup stayed positive in every run. In shift mode grid-1 missed hold by
 ECO now also delays a reset or scan enable pin that a port drives and that
 is within 6 ps of its hold or removal limit.
 
-Not run on these layouts: DRC, LVS and the other sign-off checks, which the
-whole sign-off run of the final layout covers.
+The IR-only runs judged nothing else; the whole sign-off run below covers
+the final layout.
+
+Whole sign-off
+--------------
+
+engine-signoff-4 (``signoff run signoff/scu_engine.toml -j 4 --record``,
+commit 29d4a53, the engine with its M6 straps every 2.7 um a net) and then
+top-signoff-4 (``signoff run signoff/scu.toml -j 8 --record``, commit
+a46c606, the layout of grid-5 after its ECO) both ended SIGNOFF PASS, and
+their figures are recorded in runs/signoff.csv.
+
+.. code-block:: text
+
+   SIGNOFF PASS scu_engine: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  slack        45 of 45 items passed, 451 s
+   PASS  electrical   13 of 13 items passed, 450 s
+   PASS  ir           2 of 2 items passed, 1295 s
+   PASS  drc          3 of 3 items passed, 3243 s
+   SIGNOFF PASS scu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+A first whole run of the top on grid-5 was stopped after two items failed:
+slew on ``test_mode`` (0.665 ns at SS against 0.32, one ECO port buffer
+driving the four engines and the reset and clock bypasses) and hold at FF
+into ``u_pll/DIV[0]`` (-3.3 ps). The ECO now buffers the nets of ports that
+both modes hold constant and pads PLL inputs within 6 ps of hold (commit
+a46c606), and the second run passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - engine-signoff-4
+     - top-signoff-4
+   * - setup, SS
+     - +27.8 ps
+     - +44.2 ps (u_engine_3/xbar_req_addr[9] into the refill engine)
+   * - hold, FF
+     - +0.6 ps
+     - +0.49 ps (ring_in_ctrl[4] into ring station 0)
+   * - static IR drop
+     - 0.58% (fed along its pins)
+     - 1.768% VDD, 1.711% VSS
+   * - power, workload, TT
+     - 65.3 mW
+     - 327.4 mW
+   * - router markers, DRC
+     - 0, pass
+     - 0, pass (258 rules run)
+
+Flat timing of both runs together (flat-4, ``make flat-timing``): setup
++26.10 ps at SS, hold +0.29 ps at FF on an AXI write-data output against
+``axi_aclk``, insertion 510.74 ps and skew 95.40 ps from ``CLKOUT`` at SS
+(323.48 and 65.07 ps at FF), every item passing in both modes. The PLL check
+on top-signoff-4 passes all six items, the pin drop 3.52 mV on VDD and
+0.59 mV on VSS against 6.3 mV.
+
