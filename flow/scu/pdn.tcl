@@ -1,9 +1,9 @@
 # Top power grid
 # Rails on M1 and M2 and straps on M5 and M6 wherever cells stand (spine and
-# channels), and a mesh of M8 and M9 over the whole die for the bumps. M7
-# carries only the vias of the stacks. The engines join the M9 straps from
-# their M6 straps, the banks the M5 straps from their M4 pins, and the PLL the
-# M8 straps from its M7 pins.
+# channels), and a mesh of M8 and M9 over the whole die for the bumps. On M7
+# only the engines' supply straps and the stacks' vias. The engines join the
+# mesh through M7 straps down to their M6 straps, the banks through M5 straps
+# over their M4 pins, and the PLL through M8 straps over its M7 pins.
 
 # supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
