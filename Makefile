@@ -94,9 +94,10 @@ check-sources:
 # top, the flat timing of both runs and the PLL's keep-out and pin drop.
 # SIGNOFF_FLAGS=--record records a clean run in runs/signoff.csv.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 8
 signoff: final-engine final-top
-	signoff run signoff/scu_engine.toml -j 4 $(SIGNOFF_FLAGS) --out $(ENGINE_SIGNOFF_OUT)
-	signoff run signoff/scu.toml -j 4 $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)
+	signoff run signoff/scu_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ENGINE_SIGNOFF_OUT)
+	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(TOP_SIGNOFF_OUT) FLAT_ENGINE_RUN=$(ENGINE_SIGNOFF_OUT)
 	$(MAKE) --no-print-directory check-pll-top PLL_SIGNOFF_RUN=$(TOP_SIGNOFF_OUT)
 
