@@ -1183,8 +1183,9 @@ M8 and M9 carry only power, so their straps cost no signal track; only the
 stacks that pass M6 and M7 do. The engines and the PLL therefore get the full
 M8 mesh from their own grids, while over the spine the M8 pairs repeat every
 21.6 um, which keeps the spine's stacks from M5 to M8 as dense as before the
-mesh was. The M7 bundles stand where no signal of the top crosses the engines
-(the AXI wires cross the north engines on M7 between x 155 and x 380).
+mesh was. The bundles across the engines' centres stand where no signal of
+the top crosses the engines (the AXI wires cross the north engines on M7
+between x 168 and x 377).
 
 ``scripts/grid_model.py`` solves each net of this grid as a network of its
 straps and vias with the same loads and resistances, and gives 1.8% on VDD
