@@ -205,3 +205,26 @@ Flat timing of both runs together (flat-4, ``make flat-timing``): setup
 on top-signoff-4 passes all six items, the pin drop 3.52 mV on VDD and
 0.59 mV on VSS against 6.3 mV.
 
+Sign-off from a clean checkout
+------------------------------
+
+signoff-clean-1 ran ``make signoff`` in a fresh clone of commit 64a098c with
+an empty build folder, on 8 threads and 8 jobs: both flows from RTL to GDS,
+then the engine's whole sign-off, the top's, flat timing of both and the PLL
+check. It took 72 minutes and exited 0. The top's routed DEF came out byte
+for byte equal to that of top-signoff-4, and so did the engine's; the GDS
+files differ in their bytes and were not compared further.
+
+.. code-block:: text
+
+   SIGNOFF PASS scu_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   flat timing of scu: 0 failed
+   pll keep-out and supply: 6 passed, 0 failed
+   make signoff exit 0
+
+Both runs compared their figures with runs/signoff.csv (the record check
+passed at both levels) and equal those of engine-signoff-4 and
+top-signoff-4; the engine's IR, fed at the top's stacks, reads 0.615% and
+0.572%.
+

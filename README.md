@@ -25,22 +25,23 @@ south-west.*
 ## Status
 
 Both levels are placed, routed, through their ECO stage and streamed to GDS
-at full size, and both whole sign-off runs end **SIGNOFF PASS**: the engine
-partition in engine-signoff-4 (28 checks passed, its figures recorded in
-runs/signoff.csv) and the top level in top-signoff-4 (29 checks passed,
-among them slack in both modes, clocks, electrical, DRC, LVS, equivalence,
-crossings, power and static IR drop, its figures recorded). The project's
-own scripts pass on the same layouts: flat timing of both levels (flat-4),
-the PLL keep-out and pin drop, and CI's floorplan, scan, SLVT, slack, reset
-and spine checks (ci-3). What is not yet done is a single `make signoff`
-from a clean checkout at one commit, and the release (see Open below).
+at full size, and the design is **signed off**: one `make signoff` from a
+clean checkout of commit 64a098c, with an empty build folder, gave
+**SIGNOFF PASS** at `scu_engine` (29 checks) and at `scu` (30 checks, among
+them slack in both modes, clocks, electrical, DRC, LVS, equivalence,
+crossings, power, static IR drop and the record of runs/signoff.csv), and
+the project's flat timing and PLL check passed on those runs, in 72 minutes
+(signoff-clean-1, [runs/top-grid.rst](runs/top-grid.rst)). CI passes on a
+clean clone in 18 minutes (ci-3). The release (release 1.0, its release runs
+and tag) is not made yet.
 
 Figures come from the runs named, whose commits are in
 [runs/runs.csv](runs/runs.csv) and whose records are in [runs/](runs/). The
 engine's are from engine-signoff-4 (commit 29d4a53; its layout is unchanged
 since) and engine-ir-feeds (commit a1a9774), the top's from grid-5 and
 top-signoff-4 (commit a46c606), and flat timing from flat-4 on those two
-sign-off runs. The RTL is frozen at commit 6981411
+sign-off runs; signoff-clean-1 (commit 64a098c) rebuilt the same layouts
+from a clean checkout and gave the same figures. The RTL is frozen at commit 6981411
 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 
 | Target | Limit | Measured | Run |
@@ -76,7 +77,8 @@ through GDS; the supply grid, derived from its current budget in
 *Specification*, section "Power", and built at both levels (R3-1 to R3-4 and
 the grid review's G-1 to G-6 in the design review, runs in
 [runs/top-grid.rst](runs/top-grid.rst)); both whole sign-off runs with
-SIGNOFF PASS and their figures recorded; flat timing, insertion and skew
+SIGNOFF PASS and their figures recorded, and one `make signoff` from a clean
+checkout with SIGNOFF PASS at both levels (signoff-clean-1); flat timing, insertion and skew
 across both levels; the PLL keep-out and pin drop; placed slack within 5%
 of the period at both levels; CI within 90 minutes (ci-3, 17 min 44 s); the
 hand-off views (`make handoff`, handoff-2).
@@ -91,11 +93,6 @@ it:
   write-data output against `axi_aclk` (R3-5). Both are port paths against
   their budgets; the flow keeps 25 ps at the tree and the ECO 6 ps, and the
   sign-off extraction reads a few ps less than the flow's;
-- no single `make signoff` has yet run from a clean checkout: engine-signoff-4
-  ran at commit 29d4a53 on the engine layout that is unchanged since, with the
-  engine fed along its whole pins; the engine's feed at the top's stacks is
-  judged by engine-ir-feeds, and a whole engine run with it (engine-signoff-5)
-  is recorded in runs/top-grid.rst;
 - the comparison of the top's Liberty with flat timing (`make
   handoff-compare`) was last run on the layout before the grid (handoff-1);
 - release 1.0 (the release runs and the tag) is not made.
