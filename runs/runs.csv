@@ -64,3 +64,4 @@ flat-4,scu,flat timing of both levels (engine-signoff-4 and top-signoff-4),26.1,
 ci-2,all,CI on a clean clone (17 min 13 s; passed),,,,,,,,c2bbe9a
 ci-3,all,CI on a clean clone (17 min 44 s; passed),,,,,,,,74cc906
 signoff-clean-1,all,make signoff from a clean checkout (72 min; SIGNOFF PASS at both levels),44.2,0.0,0.5,0,0,,,64a098c
+ci-4,all,CI on a clean clone (16 min 56 s; passed),,,,,,,,3d33d36

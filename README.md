@@ -32,7 +32,7 @@ them slack in both modes, clocks, electrical, DRC, LVS, equivalence,
 crossings, power, static IR drop and the record of runs/signoff.csv), and
 the project's flat timing and PLL check passed on those runs, in 72 minutes
 (signoff-clean-1, [runs/top-grid.rst](runs/top-grid.rst)). CI passes on a
-clean clone in 18 minutes (ci-3). The release (release 1.0, its release runs
+clean clone in 17 minutes (ci-4, commit 3d33d36). The release (release 1.0, its release runs
 and tag) is not made yet.
 
 Figures come from the runs named, whose commits are in
@@ -70,7 +70,7 @@ from a clean checkout and gave the same figures. The RTL is frozen at commit 698
 | SLVT share | <= 32% | 0% at both levels | check-slvt on placed layouts |
 | Coverage, lines and branches | >= 90% | engine 100% and 99.2%, top 98.9% and 98.2% | engine-signoff-4, top-signoff-4 |
 | Mutants caught, all and control | 85% and 70% | engine 100% and 100%, top 100% and 95% (19 of 20) | engine-signoff-4, top-signoff-4 |
-| CI time, clean clone, empty HOME | aim 30 min, at most 90 | 17 min 44 s, passed | ci-3 (commit 74cc906) |
+| CI time, clean clone, empty HOME | aim 30 min, at most 90 | 16 min 56 s, passed | ci-4 (commit 3d33d36) |
 
 Closed: both benches with coverage and mutants; both levels' layouts
 through GDS; the supply grid, derived from its current budget in
@@ -80,7 +80,7 @@ the grid review's G-1 to G-6 in the design review, runs in
 SIGNOFF PASS and their figures recorded, and one `make signoff` from a clean
 checkout with SIGNOFF PASS at both levels (signoff-clean-1); flat timing, insertion and skew
 across both levels; the PLL keep-out and pin drop; placed slack within 5%
-of the period at both levels; CI within 90 minutes (ci-3, 17 min 44 s); the
+of the period at both levels; CI within 90 minutes (ci-4, 16 min 56 s); the
 hand-off views (`make handoff`, handoff-2).
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees
