@@ -10,6 +10,109 @@ again. ``make handoff`` took 39 s and 44 s in two runs on 4 threads, and
 wrote 28 files (620 MB for the top, 354 MB for the engine). The manifest of
 the second names commit 6885676.
 
+Run handoff-3 compared the top's Liberty with flat timing again on the final
+layout, that of top-signoff-4 and signoff-clean-1 (commit 64a098c; the
+checkout of commit 5497a1c holds the same layout inputs). It is described in
+`Final layout`_. The rest of this record is run handoff-1, on the layout
+before the supply grid was rebuilt.
+
+Final layout
+------------
+
+``make handoff-compare`` took 3 min 11 s on 8 threads. It wrote the top's
+Liberty at SS and FF again, since the stamps of the top's placement had
+changed with a comment in the grid script; the flow's timing after the ECO
+came out as before (setup +42.2 ps at SS, hold +3.5 ps at FF) and the top's
+routed DEF is byte for byte that of signoff-clean-1. ``make handoff`` then
+wrote the manifest of all 28 files in 11 s.
+
+All 110 AHB input, 68 AHB output, 1,056 ring input and 1,056 ring output
+transitions were timed on both sides (``build/handoff/compare/summary.txt``),
+with the 5% derate in the model's session:
+
+=======  ============  =============================  ===========  ==========  =====================
+Corner   Ports         Figure                         Model, ps    Flat, ps    Largest difference
+=======  ============  =============================  ===========  ==========  =====================
+SS       AHB in        setup                          80.7         80.7        0.0 ps
+SS       AHB in        hold                           204.3        204.3       +5.8 ps
+SS       AHB out       latest clock-to-output         478.4        478.0       +0.5 ps
+SS       AHB out       earliest clock-to-output       373.6        373.7       -0.4 ps
+SS       ring in       setup                          -92.3        -92.3       0.0 ps
+SS       ring in       hold                           227.9        227.9       0.0 ps
+SS       ring out      latest clock-to-output         568.9        568.7       -0.6 ps
+SS       ring out      earliest clock-to-output       384.7        384.9       -0.8 ps
+FF       AHB in        setup                          7.3          7.3         0.0 ps
+FF       AHB in        hold                           137.3        137.3       +3.0 ps
+FF       AHB out       latest clock-to-output         271.4        271.2       +0.4 ps
+FF       AHB out       earliest clock-to-output       218.6        218.6       -0.2 ps
+FF       ring in       setup                          -80.8        -80.8       0.0 ps
+FF       ring in       hold                           150.0        150.0       0.0 ps
+FF       ring out      latest clock-to-output         312.0        311.6       +0.5 ps
+FF       ring out      earliest clock-to-output       229.9        230.0       -0.3 ps
+=======  ============  =============================  ===========  ==========  =====================
+
+Every figure agrees within 0.8 ps except the hold of ``ahb_hready``, where the
+model asks for 5.8 ps more than flat timing at SS (139.8 ps against 134.1 ps,
+rising) and 3.0 ps more at FF. The model is the stricter side there, and the
+worst AHB hold of both sides is the same port's. The cause was not looked
+into.
+
+The AXI ports again cannot be compared (model against ``ref_clk``, flat
+against ``axi_aclk`` at its pin). Flat, the AXI inputs need 324.4 ps of setup
+and -50.6 ps of hold at SS (188.5 ps and -40.0 ps at FF), and the outputs
+leave 82.0 to 435.1 ps after ``axi_aclk`` at its pin (37.2 to 234.0 ps at
+FF), within the 526 ps that the 300 ps budget leaves.
+
+Without drivers, flat hold misses at 42 inputs of ring station 0 at SS by up
+to 4.65 ps and at 154 of them at FF by up to 9.50 ps::
+
+    u_ring_station_0.data_out[309]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  182.92  173.42   -9.50 (VIOLATED)
+
+With the constraints' BUFx2 driver the same paths pass (+0.29 ps at FF in
+flat-4, +0.49 ps at sign-off on ``ring_in_ctrl[4]``). The model holds the same
+requirement (150.0 ps at FF), so an integrator who times with it sees the
+miss for a faster driver.
+
+PLL pins and clock sinks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run flat-5 is ``make flat-timing`` with ``FLAT_HOOK=scripts/pll_pins.tcl`` on
+the sign-off runs' netlists and extraction of signoff-clean-1. It took 38 s on
+4 jobs and gave the figures of flat-4 (setup +26.10 ps at SS, hold +0.29 ps
+at FF, insertion 510.74 ps, skew 95.40 ps, every item passing). At the PLL:
+
+=========================  ======================  ======================
+Pin                        SS                      FF
+=========================  ======================  ======================
+``REFCLK`` arrival         539.7 to 607.7 ps       321.4 to 361.0 ps
+``DIV`` setup, worst       9,334.5 ps (``[7]``)    9,560.2 ps (``[3]``)
+``DIV`` hold, worst        123.9 ps (``[4]``)      4.54 ps (``[4]``)
+``RESET`` setup, hold      9,321.8 ps, 238.5 ps    9,559.2 ps, 64.3 ps
+``LOCK`` to synchronizer   985.3 ps of 1,000       990.1 ps of 1,000
+=========================  ======================  ======================
+
+Slacks count against the PLL's 200 ps setup and 100 ps hold, and ``REFCLK``
+arrivals from the ``ref_clk`` pin. ``make clock-sink-groups`` on the same
+run gives insertion from ``u_pll/CLKOUT`` by sink group:
+
+============================  ======  ================================  ================================
+Sinks                         Count   SS                                FF
+============================  ======  ================================  ================================
+top registers and latches     7,657   415.3 to 506.3 ps, skew 91.0 ps   258.4 to 314.7 ps, skew 56.3 ps
+banks                         4       427.5 to 497.5 ps, skew 70.0 ps   263.2 to 309.1 ps, skew 45.9 ps
+engine registers              51,564  418.7 to 510.7 ps, skew 92.0 ps   261.7 to 323.5 ps, skew 61.7 ps
+engine SRAMs                  28      432.8 to 506.2 ps, skew 73.4 ps   272.2 to 320.5 ps, skew 48.3 ps
+all                           59,253  415.3 to 510.7 ps, skew 95.4 ps   258.4 to 323.5 ps, skew 65.1 ps
+============================  ======  ================================  ================================
+
+``make flat-timing-engine`` on the engine of the same run measures the
+engine's own tree from its ``clk`` port: 227.4 to 287.7 ps at SS and 137.9 to
+178.4 ps at FF. The grouping script was run once on a sink table without its
+``counted`` column and stopped with an error, as it must.
+
+Pre-grid layout
+---------------
+
 Read with KLayout, the top's GDS has one top cell ``scu`` and holds the
 engine's layout (697,058 shapes in ``scu_engine``, 260 x 103 um), while
 ``analog_pll`` and the SRAM macros are empty cells, as the hand-off notes
@@ -19,7 +122,7 @@ M1 to M7 blocked, the engine 623 signal pins and M1 to M6 blocked, and each
 has VDD and VSS.
 
 Liberty of the top
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The top's Liberty is written in one session a corner, on the engines' views of
 the same corner and on the flow's extraction, from a copy of
@@ -42,7 +145,7 @@ AXI outputs that the refill engine holds constant have no arc. Nor have
 ``scan_en``, which are timed against ``core_clk`` in this mode.
 
 Comparison
-----------
+~~~~~~~~~~
 
 ``make handoff-compare`` measures every AHB, ring and AXI port with
 ``scripts/port_figures.tcl`` twice: flat, with both levels' netlists and the
@@ -102,7 +205,7 @@ The model holds the same figure (152.9 ps at FF), so an integrator who times
 with it sees the miss for a faster driver.
 
 Flat timing with the drivers
-----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make flat-timing`` with the flow's netlists and extraction of both levels
 (``FLAT_TOP_NETLIST``, ``FLAT_TOP_SPEF``, ``FLAT_ENGINE_NETLIST`` and
@@ -165,7 +268,6 @@ What was not run or compared
 * The three SPEF files of each level hold the one extraction of the flow,
   since ASAP7 has one set of RC rules. Sign-off extracts again, so its
   figures differ from these by a few ps.
-* The bumps in the top's LEF follow the present power sources of the
-  sign-off configuration. The bump pattern and the grid are being redesigned,
-  and this run's IR figures are not measured (the last are in top-signoff-3
-  and top-ir-1).
+* The bumps in handoff-1's LEF were those before the grid was rebuilt. The
+  final bump pattern and its IR figures are in runs/top-grid.rst.
+* handoff-3 compared the top only, at SS and FF, in functional mode.

@@ -65,3 +65,5 @@ ci-2,all,CI on a clean clone (17 min 13 s; passed),,,,,,,,c2bbe9a
 ci-3,all,CI on a clean clone (17 min 44 s; passed),,,,,,,,74cc906
 signoff-clean-1,all,make signoff from a clean checkout (72 min; SIGNOFF PASS at both levels),44.2,0.0,0.5,0,0,,,64a098c
 ci-4,all,CI on a clean clone (16 min 56 s; passed),,,,,,,,3d33d36
+handoff-3,scu,Liberty against flat timing at the AHB and ring ports (make handoff-compare; within 0.8 ps but ahb_hready hold +5.8 ps),21.5,,,,,,,5497a1c
+flat-5,scu,flat timing with the PLL pins and sink groups (signoff-clean-1's runs),26.1,0.0,0.3,,,,,64a098c

@@ -31,7 +31,7 @@ FLAT_TOP_SPEF ?= $(FLAT_TOP_RUN)/parasitics/CORNER.spef
 
 flat_timing = $(PYTHON) $(SCU_ROOT)/scripts/flat_timing --timer "$(FLAT_TIMER)" --jobs $(FLAT_JOBS)
 
-.PHONY: flat-timing flat-timing-engine selftest-flat
+.PHONY: flat-timing flat-timing-engine clock-sink-groups selftest-flat
 
 # endpoints that no mode of the top times
 # HTRANS[0] is not read (BUSY is answered like IDLE), axi_aclk is the
@@ -50,6 +50,11 @@ flat-timing:
 # the engine alone, its clock measured from its clk port
 flat-timing-engine:
 	$(flat_timing) --engine --netlist $(FLAT_ENGINE_NETLIST) --spef $(FLAT_ENGINE_SPEF) --out $(FLAT_OUT)/scu_engine
+
+# insertion by sink group from the last flat timing of the top
+clock-sink-groups:
+	$(PYTHON) $(SCU_ROOT)/scripts/clock_sink_groups.py --corner SS $(FLAT_OUT)/scu/func_SS/clock_sinks.tsv \
+	    --corner FF $(FLAT_OUT)/scu/func_FF/clock_sinks.tsv
 
 # the script on inputs built to fail, which it must fail
 selftest-flat:

@@ -81,7 +81,10 @@ SIGNOFF PASS and their figures recorded, and one `make signoff` from a clean
 checkout with SIGNOFF PASS at both levels (signoff-clean-1); flat timing, insertion and skew
 across both levels; the PLL keep-out and pin drop; placed slack within 5%
 of the period at both levels; CI within 90 minutes (ci-4, 16 min 56 s); the
-hand-off views (`make handoff`, handoff-2).
+hand-off views (`make handoff`, handoff-3) and the comparison of the top's
+Liberty with flat timing on the final layout (handoff-3: within 0.8 ps at
+every AHB and ring port but the hold of `ahb_hready`, where the model is
+5.8 ps stricter, [runs/handoff-views.rst](runs/handoff-views.rst)).
 
 Open, each listed in [signoff/pending](signoff/pending) where a check sees
 it:
@@ -93,8 +96,6 @@ it:
   write-data output against `axi_aclk` (R3-5). Both are port paths against
   their budgets; the flow keeps 25 ps at the tree and the ECO 6 ps, and the
   sign-off extraction reads a few ps less than the flow's;
-- the comparison of the top's Liberty with flat timing (`make
-  handoff-compare`) was last run on the layout before the grid (handoff-1);
 - release 1.0 (the release runs and the tag) is not made.
 
 ## Documents
