@@ -16,32 +16,33 @@ ring bus. The design has 32 SRAM macros as placed.
 *The routed top `scu` after its ECO (run grid-5, the layout of
 top-signoff-4, commit a46c606), with the four engines as their abstracts,
 the banks beside the crossbar in the spine and the PLL at the spine's
-south-west.*
-
-![Routed engine partition](doc/images/scu_engine.png)
-
-*The routed `scu_engine` (run engine-signoff-4).*
+south-west. The routed engine is drawn in
+[doc/images/scu_engine.png](doc/images/scu_engine.png) (run
+engine-signoff-4).*
 
 ## Status
 
-Both levels are placed, routed, through their ECO stage and streamed to GDS
-at full size, and the design is **signed off**: one `make signoff` from a
-clean checkout of commit 64a098c, with an empty build folder, gave
-**SIGNOFF PASS** at `scu_engine` (29 checks) and at `scu` (30 checks, among
-them slack in both modes, clocks, electrical, DRC, LVS, equivalence,
-crossings, power, static IR drop and the record of runs/signoff.csv), and
-the project's flat timing and PLL check passed on those runs, in 72 minutes
-(signoff-clean-1, [runs/top-grid.rst](runs/top-grid.rst)). CI passes on a
-clean clone in 17 minutes (ci-4, commit 3d33d36). The release (release 1.0, its release runs
-and tag) is not made yet.
+**Release 1.0 is commit aac133a, tagged `v1.0`.** Both levels are placed,
+routed, through their ECO stage and streamed to GDS at full size, and the
+design is **signed off**: one `make signoff` from a clean checkout of commit
+aac133a, with an empty build folder, gave **SIGNOFF PASS** at `scu_engine`
+(29 checks) and at `scu` (30 checks, among them slack in both modes, clocks,
+electrical, DRC, LVS, equivalence, crossings, power, static IR drop and the
+record of runs/signoff.csv), and the project's flat timing and PLL check
+passed on those runs, in 67 minutes (release-1.0,
+[runs/release.rst](runs/release.rst)). `signoff run --release` then gave
+SIGNOFF PASS at both levels with no open bar, and `make handoff` built all 28
+hand-off views from the same build. The routed layouts are byte for byte
+those of the earlier clean-checkout run signoff-clean-1 (commit 64a098c).
 
 Figures come from the runs named, whose commits are in
 [runs/runs.csv](runs/runs.csv) and whose records are in [runs/](runs/). The
 engine's are from engine-signoff-4 (commit 29d4a53; its layout is unchanged
 since) and engine-ir-feeds (commit a1a9774), the top's from grid-5 and
 top-signoff-4 (commit a46c606), and flat timing from flat-4 on those two
-sign-off runs; signoff-clean-1 (commit 64a098c) rebuilt the same layouts
-from a clean checkout and gave the same figures. The RTL is frozen at commit 6981411
+sign-off runs. signoff-clean-1 (commit 64a098c) and release-1.0 (commit
+aac133a) rebuilt the same layouts from clean checkouts and gave the same
+figures. The RTL is frozen at commit 6981411
 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
 
 | Target | Limit | Measured | Run |
@@ -80,7 +81,8 @@ the grid review's G-1 to G-6 in the design review, runs in
 SIGNOFF PASS and their figures recorded, and one `make signoff` from a clean
 checkout with SIGNOFF PASS at both levels (signoff-clean-1); flat timing, insertion and skew
 across both levels; the PLL keep-out and pin drop; placed slack within 5%
-of the period at both levels; CI within 90 minutes (ci-4, 16 min 56 s); the
+of the period at both levels; CI within 90 minutes (ci-4, 16 min 56 s);
+release 1.0 with its clean-checkout sign-off and release runs (release-1.0); the
 hand-off views (`make handoff`, handoff-3) and the comparison of the top's
 Liberty with flat timing on the final layout (handoff-3: within 0.8 ps at
 every AHB and ring port but the hold of `ahb_hready`, where the model is
@@ -96,7 +98,18 @@ it:
   write-data output against `axi_aclk` (R3-5). Both are port paths against
   their budgets; the flow keeps 25 ps at the tree and the ECO 6 ps, and the
   sign-off extraction reads a few ps less than the flow's;
-- release 1.0 (the release runs and the tag) is not made.
+- with an ideal driver and no input delay, hold misses at up to 154 ring
+  inputs of station 0 at FF by up to 9.5 ps (handoff-3), so the ring's hold
+  at the west edge rests on the neighbour's last stage being no faster than
+  the constraints' BUFx2 driver, as the integration notes say;
+- the top's Liberty asks 5.8 ps more hold at `ahb_hready` than flat timing
+  (handoff-3), on the safe side; the cause was not looked into;
+- what the sign-off notes leave out, listed in
+  [runs/release.rst](runs/release.rst): DRC on a drawn sample of windows,
+  66 equivalence compare points resting on random cycles, SRAM timing,
+  power and IR resting on typical-only views, LVS by tracing metal only.
+
+There is no tb/pending: the benches have no open item.
 
 ## Documents
 
@@ -107,7 +120,7 @@ it:
 | [Engine operation](doc/engine.rst) | fibers, tokens, co-iteration, lane arithmetic, rate and its bounds |
 | [Design review](doc/design_review.rst) | findings against the plan and the test or run that covers each |
 | [Integration notes](doc/integration.rst) | hand-off views, the PLL's placement, supply and timing, and the budgets |
-| [Runs](runs/) | the table of layout runs and a record of each run that decided something |
+| [Runs](runs/) | the table of layout runs and a record of each run that decided something, the release among them |
 
 ## Building and testing
 
