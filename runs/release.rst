@@ -236,9 +236,18 @@ and the manifest in 24 s. The manifest names run release-1.0 and commit
 aac133a, and says that every layout stage's stamp matched the checkout's
 files (629 MB for the top, 357 MB for the engine, 28 kB for the PLL).
 
+CI
+--
+
+``bash .ci/run`` (``make -k ci``) on a fresh clone of commit aac133a with an
+unset HOME passed in 16 min 35 s (ci-5), after the release runs had ended:
+
+.. code-block:: text
+
+   ci: checks of the RTL exit 0, layout and its checks exit 0
+
 What was not run
 ----------------
 
 * The hand-off views were not compared with flat timing in this run. The
   comparison on this layout is handoff-3 (runs/handoff-views.rst).
-* CI on the release commit is recorded as its own run in runs/runs.csv.

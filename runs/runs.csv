@@ -68,3 +68,4 @@ ci-4,all,CI on a clean clone (16 min 56 s; passed),,,,,,,,3d33d36
 handoff-3,scu,Liberty against flat timing at the AHB and ring ports (make handoff-compare; within 0.8 ps but ahb_hready hold +5.8 ps),21.5,,,,,,,5497a1c
 flat-5,scu,flat timing with the PLL pins and sink groups (signoff-clean-1's runs),26.1,0.0,0.3,,,,,64a098c
 release-1.0,all,make signoff from a clean checkout (67 min; SIGNOFF PASS at both levels) and signoff run --release at both levels (SIGNOFF PASS),44.2,0.0,0.5,0,0,,,aac133a
+ci-5,all,CI on a clean clone (16 min 35 s; passed),,,,,,,,aac133a

@@ -71,7 +71,7 @@ figures. The RTL is frozen at commit 6981411
 | SLVT share | <= 32% | 0% at both levels | check-slvt on placed layouts |
 | Coverage, lines and branches | >= 90% | engine 100% and 99.2%, top 98.9% and 98.2% | engine-signoff-4, top-signoff-4 |
 | Mutants caught, all and control | 85% and 70% | engine 100% and 100%, top 100% and 95% (19 of 20) | engine-signoff-4, top-signoff-4 |
-| CI time, clean clone, empty HOME | aim 30 min, at most 90 | 16 min 56 s, passed | ci-4 (commit 3d33d36) |
+| CI time, clean clone, empty HOME | aim 30 min, at most 90 | 16 min 35 s, passed | ci-5 (commit aac133a, release 1.0) |
 
 Closed: both benches with coverage and mutants; both levels' layouts
 through GDS; the supply grid, derived from its current budget in
@@ -81,7 +81,8 @@ the grid review's G-1 to G-6 in the design review, runs in
 SIGNOFF PASS and their figures recorded, and one `make signoff` from a clean
 checkout with SIGNOFF PASS at both levels (signoff-clean-1); flat timing, insertion and skew
 across both levels; the PLL keep-out and pin drop; placed slack within 5%
-of the period at both levels; CI within 90 minutes (ci-4, 16 min 56 s);
+of the period at both levels; CI within 90 minutes (ci-5 on the release
+commit, 16 min 35 s);
 release 1.0 with its clean-checkout sign-off and release runs (release-1.0); the
 hand-off views (`make handoff`, handoff-3) and the comparison of the top's
 Liberty with flat timing on the final layout (handoff-3: within 0.8 ps at
@@ -138,7 +139,7 @@ The second half is the layout flow of both levels from RTL to GDS
 each level), the early sign-off of each placed design, the project's
 floorplan, SLVT, slack, scan-shift, reset, spine-track and PLL keep-out
 checks, and the proof of each routed netlist against the RTL. On a clean
-clone with an empty HOME it took 17 minutes (ci-2).
+clone with an empty HOME it took 16 min 35 s (ci-5, commit aac133a).
 
 The sign-off is
 
