@@ -1,8 +1,15 @@
 # Engine partition, functional mode
 # Times in ps, loads in fF.
 
-# core clock
-create_clock -name core_clk -period 851 [get_ports clk]
+# core clock of the speed grade
+# CORE_PERIOD_PS selects the grade: 851 ps for 1.175 GHz, the default, or
+# 769 ps for 1.3 GHz.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 851
+}
+create_clock -name core_clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
@@ -33,43 +40,55 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# budgets outside the engine by grade, in ps
+# The 1.3 GHz grade takes its 82 ps from the request loop, whose crossbar
+# keeps 304 ps, and from the reset input (see the specification's budgets).
+set grade_budgets [dict create \
+    851 {request_out 626 ready_in 576 wdata_out 400 registered 300 reset_in 300} \
+    769 {request_out 574 ready_in 524 wdata_out 400 registered 300 reset_in 250}]
+if {![dict exists $grade_budgets $core_period]} {
+    error "no engine port budgets for a core period of $core_period ps"
+}
+set budget [dict get $grade_budgets $core_period]
+set quarter [expr {int(ceil($core_period / 4.0))}]
+
 # bank request loop
 # The crossbar grants in the cycle of the request, so valid and address leave,
 # pass the arbiter and come back as ready in one cycle: 200 ps for the engine
 # out, 326 ps for the crossbar, 250 ps for the engine in, 50 ps of skew.
 set request_out [get_ports {xbar_req_valid xbar_req_write xbar_req_addr[*]}]
-set_output_delay {*}$outside -max 626 $request_out
+set_output_delay {*}$outside -max [dict get $budget request_out] $request_out
 set_output_delay {*}$outside -min 0 $request_out
-set_input_delay {*}$outside -max 576 [get_ports xbar_req_ready]
+set_input_delay {*}$outside -max [dict get $budget ready_in] [get_ports xbar_req_ready]
 set_input_delay {*}$outside -min 0 [get_ports xbar_req_ready]
 
 # request data
 # The bank's request register captures it behind the grant's multiplexer.
-set_output_delay {*}$outside -max 400 [get_ports {xbar_req_wdata[*]}]
+set_output_delay {*}$outside -max [dict get $budget wdata_out] [get_ports {xbar_req_wdata[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {xbar_req_wdata[*]}]
 
 # read responses, registered at both ends
 set response_in [get_ports {xbar_rsp_valid xbar_rsp_rdata[*]}]
-set_input_delay {*}$outside -max 300 $response_in
+set_input_delay {*}$outside -max [dict get $budget registered] $response_in
 set_input_delay {*}$outside -min 0 $response_in
 
 # register port, registered at both ends
 set csr_in [get_ports {csr_valid csr_write csr_addr[*] csr_wdata[*]}]
-set_input_delay {*}$outside -max 300 $csr_in
+set_input_delay {*}$outside -max [dict get $budget registered] $csr_in
 set_input_delay {*}$outside -min 0 $csr_in
 set csr_out [get_ports {csr_ready csr_rvalid csr_rdata[*] csr_done}]
-set_output_delay {*}$outside -max 300 $csr_out
+set_output_delay {*}$outside -max [dict get $budget registered] $csr_out
 set_output_delay {*}$outside -min 0 $csr_out
 
 # synchronous reset from the top's reset synchronizer
 # csr_ready follows rst_n combinationally, so the two budgets leave 226 ps
-# for that path inside the engine.
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
+# for that path inside the engine at 851 ps and 194 ps at 769 ps.
+set_input_delay {*}$outside -max [dict get $budget reset_in] [get_ports rst_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_n]
 
 # test ports, a quarter of the period
 set test_in [get_ports {test_mode scan_en scan_in[*]}]
-set_input_delay {*}$outside -max 213 $test_in
+set_input_delay {*}$outside -max $quarter $test_in
 set_input_delay {*}$outside -min 0 $test_in
-set_output_delay {*}$outside -max 213 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max $quarter [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -3,8 +3,14 @@
 
 # core clock from the PLL
 # It passes the clock switch in u_core_clock_mux to the core tree and the
-# forwarded axi_aclk.
-create_clock -name core_clk -period 851 [get_pins u_pll/CLKOUT]
+# forwarded axi_aclk. CORE_PERIOD_PS selects the speed grade: 851 ps for
+# 1.175 GHz, the default, or 769 ps for 1.3 GHz.
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+} else {
+    set core_period 851
+}
+create_clock -name core_clk -period $core_period [get_pins u_pll/CLKOUT]
 
 # fabric clock
 create_clock -name fab_clk -period 1000 [get_ports fab_clk]
@@ -70,10 +76,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 # four-phase handshake, so each is bounded to the shorter period of the pair
 # without clock latency, and has no hold check.
 set core_clocks [get_clocks {core_clk core_ref_clk axi_aclk}]
-set_max_delay -ignore_clock_latency 851 -from $core_clocks -to [get_clocks fab_clk]
-set_max_delay -ignore_clock_latency 851 -from [get_clocks fab_clk] -to $core_clocks
-set_max_delay -ignore_clock_latency 851 -from $core_clocks -to [get_clocks ref_clk]
-set_max_delay -ignore_clock_latency 851 -from [get_clocks ref_clk] -to $core_clocks
+set_max_delay -ignore_clock_latency $core_period -from $core_clocks -to [get_clocks fab_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks fab_clk] -to $core_clocks
+set_max_delay -ignore_clock_latency $core_period -from $core_clocks -to [get_clocks ref_clk]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks ref_clk] -to $core_clocks
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks fab_clk] -to [get_clocks ref_clk]
 set_max_delay -ignore_clock_latency 1000 -from [get_clocks ref_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from $core_clocks -to [get_clocks {fab_clk ref_clk}]
@@ -93,7 +99,7 @@ set_max_delay -ignore_clock_latency 1000 -from [get_pins u_pll/LOCK]
 # and test_mode = 0 does not cut its arc from the reset port, so paths from
 # the ports through the bypass to the synchronous resets of the domain stay.
 set reset_ports [get_ports {ref_rst_n core_rst_n fab_rst_n}]
-set_max_delay -ignore_clock_latency 1702 -from $reset_ports
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # reset assertion through the synchronizers
@@ -155,14 +161,15 @@ set_output_delay {*}$fabric -min 0 [get_ports irq]
 # Chains 0 to 9 start on the core tree, 8 and 9 end on the reference tree, and
 # 10 and 11 run on the fabric tree.
 set core [at_mean_arrival core_clk]
+set quarter [expr {int(ceil($core_period / 4.0))}]
 set reference [at_mean_arrival ref_clk]
 set core_in [get_ports {test_mode scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
     scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9]}]
 set core_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
     scan_out[6] scan_out[7]}]
-set_input_delay {*}$core -max 213 $core_in
+set_input_delay {*}$core -max $quarter $core_in
 set_input_delay {*}$core -min 0 $core_in
-set_output_delay {*}$core -max 213 $core_out
+set_output_delay {*}$core -max $quarter $core_out
 set_output_delay {*}$core -min 0 $core_out
 set_output_delay {*}$reference -max 2500 [get_ports {scan_out[8] scan_out[9]}]
 set_output_delay {*}$reference -min 0 [get_ports {scan_out[8] scan_out[9]}]
