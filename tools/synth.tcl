@@ -48,6 +48,7 @@ if {[setting SYNTH_RESETS] ne ""} { set_reset_inputs [setting SYNTH_RESETS] }
 set rtl_options {}
 foreach module [setting SYNTH_BLACKBOXES] { lappend rtl_options -blackbox $module }
 foreach parameter [setting SYNTH_PARAMETERS] { lappend rtl_options -parameter $parameter }
+foreach define [setting SYNTH_DEFINES] { lappend rtl_options -define $define }
 foreach folder [setting SYNTH_INCLUDE] { lappend rtl_options -include $folder }
 read_rtl -top $top -ignore_assertions {*}$rtl_options {*}[setting SYNTH_FILES]
 
