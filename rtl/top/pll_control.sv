@@ -29,8 +29,13 @@ module pll_control (
   localparam int LOCK_STABLE_CYCLES = 64;
   localparam int COUNT_WIDTH = $clog2(LOCK_STABLE_CYCLES);
 
-  localparam logic [7:0] DIV_RESET = 8'd47;
-  localparam logic [7:0] DIV_MAX = 8'd47;
+  // divider of the speed grade, at reset and as the highest accepted
+  // 47 gives 1.175 GHz from the 100 MHz reference, 52 gives 1.3 GHz.
+`ifndef SCU_PLL_DIV
+`define SCU_PLL_DIV 47
+`endif
+  localparam logic [7:0] DIV_RESET = 8'(`SCU_PLL_DIV);
+  localparam logic [7:0] DIV_MAX = 8'(`SCU_PLL_DIV);
 
   localparam logic [1:0] WORD_DIV = 2'd0;
   localparam logic [1:0] WORD_CTRL = 2'd1;
