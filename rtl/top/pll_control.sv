@@ -29,13 +29,15 @@ module pll_control (
   localparam int LOCK_STABLE_CYCLES = 64;
   localparam int COUNT_WIDTH = $clog2(LOCK_STABLE_CYCLES);
 
-  // divider of the speed grade, at reset and as the highest accepted
-  // 47 gives 1.175 GHz from the 100 MHz reference, 52 gives 1.3 GHz.
-`ifndef SCU_PLL_DIV
-`define SCU_PLL_DIV 47
+  // highest divider of the speed grade
+  // Every grade starts at 47 (1.175 GHz from the 100 MHz reference). The
+  // 1.3 GHz grade's build sets SCU_PLL_DIV_MAX to 52, so software can raise
+  // the divider to 52 there.
+`ifndef SCU_PLL_DIV_MAX
+`define SCU_PLL_DIV_MAX 47
 `endif
-  localparam logic [7:0] DIV_RESET = 8'(`SCU_PLL_DIV);
-  localparam logic [7:0] DIV_MAX = 8'(`SCU_PLL_DIV);
+  localparam logic [7:0] DIV_RESET = 8'd47;
+  localparam logic [7:0] DIV_MAX = 8'(`SCU_PLL_DIV_MAX);
 
   localparam logic [1:0] WORD_DIV = 2'd0;
   localparam logic [1:0] WORD_CTRL = 2'd1;
