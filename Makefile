@@ -87,8 +87,8 @@ check-pll-layout: final-top
 
 # supply feed points of the sign-off configurations against their generator
 check-sources:
-	$(PYTHON) scripts/supply_sources.py top signoff/scu.toml --check
-	$(PYTHON) scripts/supply_sources.py engine signoff/scu_engine.toml --check
+	$(PYTHON) scripts/supply_sources.py top signoff/scu.common.toml --check
+	$(PYTHON) scripts/supply_sources.py engine signoff/scu_engine.common.toml --check
 
 # Whole sign-off: the engine first, since the top reads its run, then the
 # top, the flat timing of both runs and the PLL's keep-out and pin drop.

@@ -53,8 +53,8 @@ $(HANDOFF_TOP)/scu.gds: $(TOP_FINAL_GDS)
 
 # abstract: signal pins by edge, the M8 and M9 mesh with the bumps of the
 # sign-off configuration, and M1 to M7 blocked
-$(HANDOFF_TOP)/scu.lef: $(HANDOFF_TOP)/scu_ss.lib flow/scripts/top_abstract.py signoff/scu.toml
-	$(PYTHON) flow/scripts/top_abstract.py $(HANDOFF_SESSIONS)/scu_ss/scu.lef --config signoff/scu.toml --out $@
+$(HANDOFF_TOP)/scu.lef: $(HANDOFF_TOP)/scu_ss.lib flow/scripts/top_abstract.py signoff/scu.common.toml
+	$(PYTHON) flow/scripts/top_abstract.py $(HANDOFF_SESSIONS)/scu_ss/scu.lef --config signoff/scu.common.toml --out $@
 
 $(HANDOFF_TOP)/scu.v: $(HANDOFF_TOP_DB)
 	$(call handoff_copy,$(TOP_ECO)/6_final.v)
