@@ -8,6 +8,7 @@ LANES ?= 6
 
 include flow/flow.mk
 include flow/backend.mk
+include flow/grade.mk
 include flow/handoff.mk
 include scripts/equivalence.mk
 include scripts/checks.mk
@@ -31,6 +32,7 @@ help:
 	@echo "make ci               everything CI runs"
 	@echo "make handoff          hand-off views of both levels and the PLL in build/handoff"
 	@echo "make signoff          whole sign-off of the engine and then the top, flat timing and the PLL check"
+	@echo "                      (GRADE=1300 for the 1.3 GHz grade; the default is the 1.175 GHz grade)"
 
 # reference model
 model:
@@ -90,16 +92,20 @@ check-sources:
 	$(PYTHON) scripts/supply_sources.py top signoff/scu.common.toml --check
 	$(PYTHON) scripts/supply_sources.py engine signoff/scu_engine.common.toml --check
 
-# Whole sign-off: the engine first, since the top reads its run, then the
-# top, the flat timing of both runs and the PLL's keep-out and pin drop.
-# SIGNOFF_FLAGS=--record records a clean run in runs/signoff.csv.
+# Whole sign-off of the grade that GRADE selects: the engine first, since
+# the top reads its run, then the top, the flat timing of both runs, the
+# PLL's keep-out and pin drop, and the SLVT and floorplan checks. SIGNOFF_FLAGS=--record records a clean run in
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS ?= 8
-signoff: final-engine final-top
-	signoff run signoff/scu_engine.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(ENGINE_SIGNOFF_OUT)
-	signoff run signoff/scu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(TOP_SIGNOFF_OUT)
-	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(TOP_SIGNOFF_OUT) FLAT_ENGINE_RUN=$(ENGINE_SIGNOFF_OUT)
-	$(MAKE) --no-print-directory check-pll-top PLL_SIGNOFF_RUN=$(TOP_SIGNOFF_OUT)
+signoff: grade-layouts
+	signoff run $(GRADE_ENGINE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GRADE_ENGINE_SIGNOFF_OUT)
+	signoff run $(GRADE_TOP_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(GRADE_TOP_SIGNOFF_OUT)
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP_RUN=$(GRADE_TOP_SIGNOFF_OUT) FLAT_ENGINE_RUN=$(GRADE_ENGINE_SIGNOFF_OUT) \
+	    FLAT_OUT=$(SCU_ROOT)/build/flat$(GRADE_SUFFIX) FLAT_ENV="$(GRADE_ENV)"
+	$(MAKE) --no-print-directory check-pll-top PLL_SIGNOFF_RUN=$(GRADE_TOP_SIGNOFF_OUT) PLL_TOP_DEF=$(GRADE_TOP_DEF) \
+	    PLL_ENGINE_LEF=$(GRADE_ENGINE_LEF)
+	$(MAKE) --no-print-directory grade-checks
 
 # coverage of the benches, from the RTL freeze on
 coverage-engine:

@@ -41,11 +41,12 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
 # budgets outside the engine by grade, in ps
-# The 1.3 GHz grade takes its 82 ps from the request loop, whose crossbar
-# keeps 304 ps, and from the reset input (see the specification's budgets).
+# At 769 ps the engine gives up 40 ps of the request loop's way out and
+# 40 ps of its way in, to leave the top's crossbar and skew 374 ps, and the
+# reset input gives 50 ps to the engine.
 set grade_budgets [dict create \
     851 {request_out 626 ready_in 576 wdata_out 400 registered 300 reset_in 300} \
-    769 {request_out 574 ready_in 524 wdata_out 400 registered 300 reset_in 250}]
+    769 {request_out 584 ready_in 534 wdata_out 400 registered 300 reset_in 250}]
 if {![dict exists $grade_budgets $core_period]} {
     error "no engine port budgets for a core period of $core_period ps"
 }
@@ -54,8 +55,9 @@ set quarter [expr {int(ceil($core_period / 4.0))}]
 
 # bank request loop
 # The crossbar grants in the cycle of the request, so valid and address leave,
-# pass the arbiter and come back as ready in one cycle: 200 ps for the engine
-# out, 326 ps for the crossbar, 250 ps for the engine in, 50 ps of skew.
+# pass the arbiter and come back as ready in one cycle. At 851 ps that is
+# 200 ps for the engine out, 326 ps for the crossbar, 250 ps for the engine
+# in and 50 ps of skew; at 769 ps it is 160, 374 with the skew, and 210.
 set request_out [get_ports {xbar_req_valid xbar_req_write xbar_req_addr[*]}]
 set_output_delay {*}$outside -max [dict get $budget request_out] $request_out
 set_output_delay {*}$outside -min 0 $request_out

@@ -29,7 +29,9 @@ FLAT_TOP_RUN ?= $(or $(TOP_SIGNOFF_OUT),$(SCU_ROOT)/build/signoff/scu)
 FLAT_TOP_NETLIST ?= $(FLAT_TOP_RUN)/layout/final.v
 FLAT_TOP_SPEF ?= $(FLAT_TOP_RUN)/parasitics/CORNER.spef
 
-flat_timing = $(PYTHON) $(SCU_ROOT)/scripts/flat_timing --timer "$(FLAT_TIMER)" --jobs $(FLAT_JOBS)
+# FLAT_ENV sets the constraints' environment, such as a speed grade's period
+FLAT_ENV ?=
+flat_timing = $(FLAT_ENV) $(PYTHON) $(SCU_ROOT)/scripts/flat_timing --timer "$(FLAT_TIMER)" --jobs $(FLAT_JOBS)
 
 .PHONY: flat-timing flat-timing-engine clock-sink-groups selftest-flat
 
