@@ -50,9 +50,11 @@ fast_eco = ECO_TASK=$(2) ECO_CORNER=$(3) ECO_DB=$(4) ECO_SPEF=$(5) ECO_SDC=$(SCU
     $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit $(SCU_ROOT)/flow/scripts/grade_eco.tcl
 
 # one timing session of the grade through one_corner: level, corner, folder,
-# database, task, constraints
+# database, task, constraints, and a folder of engine views in place of the
+# functional ones
 fast_corner = CORNER_NAME=$(2) CORNER_OUT=$(3) CORNER_DB=$(4) CORNER_TREE=1 CORNER_TASK=$(5) \
-    CORNER_LIBS="$(call fast_libs,$(1),$(2))" CORNER_SDC=$(SCU_ROOT)/constraints/$(6) \
+    CORNER_LIBS="$(if $(7),$(subst $(ENGINE_FAST_VIEWS)/,$(7)/,$(call fast_libs,$(1),$(2))),$(call fast_libs,$(1),$(2)))" \
+    CORNER_SDC=$(SCU_ROOT)/constraints/$(6) \
     CORNER_HOOK=$(TIMING_REPORT_HOOK) CORE_PERIOD_PS=$(FAST_PERIOD_PS) \
     PLATFORM_DIR=$(ASAP7) $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit $(SCU_ROOT)/flow/scripts/one_corner.tcl
 
@@ -61,9 +63,13 @@ GRADE_ECO_FILES = $(ENGINE_FAST)/stamps/swap.sum
 $(ENGINE_FAST)/stamps/swap.sum: FORCE
 	$(call write_stamp,flow/scripts/grade_eco.tcl,$(FAST_PERIOD_PS) $(FAST_VT) $(GRADE_HOLD_KEEP_PS) $(GRADE_SETUP_TARGET_PS) $(GRADE_SWAP_PASSES))
 
-TOP_FAST_STAMP = $(TOP_FAST)/stamps/layout.sum
+TOP_FAST_STAMP = $(TOP_FAST)/stamps/synth.sum
 $(TOP_FAST_STAMP): FORCE
-	$(call write_stamp,flow/scripts/grade_eco.tcl flow/scripts/top_eco.tcl,$(FAST_PERIOD_PS) $(FAST_VT) $(TOP_FAST_DEFINES) $(TOP_HOLD_MARGIN_PS) $(TOP_CLOCK_DELAY_PINS))
+	$(call write_stamp,flow/scu/config.mk,$(FAST_PERIOD_PS) $(FAST_VT) $(TOP_FAST_DEFINES))
+
+TOP_FAST_ECO_STAMP = $(TOP_FAST)/stamps/eco.sum
+$(TOP_FAST_ECO_STAMP): FORCE
+	$(call write_stamp,flow/scripts/top_eco.tcl,$(TOP_HOLD_MARGIN_PS) $(TOP_CLOCK_DELAY_PINS) $(TOP_FAST_DELAY_STEP_PS))
 
 # ---------------------------------------------------------------------------
 # engine
@@ -196,13 +202,16 @@ $(TOP_FAST_RESULTS)/6_final.odb: $(TOP_FAST_RESULTS)/5_route.odb $(ENGINE_FAST)/
 # the port ECO of the 1.175 GHz top, with the same settings and the fill
 # cells of every flavour, since the filler's implant must match its
 # neighbours'
+# The grade's layout run left the reference reset 27 ps short of hold at its
+# synchronizer in shift mode at FF, where one delay cell gives about 10 ps.
+TOP_FAST_DELAY_STEP_PS = 10
 FAST_FILL_CELLS = $(shell $(call orfs,scu) ASAP7_USE_VT="$(FAST_VT)" print-FILL_CELLS 2>/dev/null | sed 's/^[A-Z_]*: //')
-$(TOP_FAST_ECO_RESULTS)/6_1_fill.odb: $(TOP_FAST_RESULTS)/6_final.odb flow/scripts/top_eco.tcl $(ENGINE_FAST_SHIFT_VIEWS)/scu_engine_ss.lib
+$(TOP_FAST_ECO_RESULTS)/6_1_fill.odb: $(TOP_FAST_RESULTS)/6_final.odb $(TOP_FAST_ECO_STAMP) $(ENGINE_FAST_SHIFT_VIEWS)/scu_engine_ss.lib
 	@mkdir -p $(TOP_FAST_ECO_RESULTS) $(TOP)/reports/asap7/scu/$(FAST_GRADE)_eco
 	cp $(TOP_FAST_RESULTS)/6_final.sdc $(TOP_FAST_ECO_RESULTS)/6_1_fill.sdc
 	ECO_DB=$< ECO_SPEF=$(TOP_FAST_RESULTS)/6_final.spef ECO_SDC=$(SCU_ROOT)/constraints/scu_shift.sdc ECO_OUT=$@ \
 	ECO_LIBS="$(subst $(ENGINE_FAST_VIEWS)/,$(ENGINE_FAST_SHIFT_VIEWS)/,$(call fast_libs,scu,BC))" \
-	ECO_FILL_CELLS="$(FAST_FILL_CELLS)" ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
+	ECO_FILL_CELLS="$(FAST_FILL_CELLS)" ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_DELAY_STEP_PS=$(TOP_FAST_DELAY_STEP_PS) \
 	ECO_CLOCK_DELAY_PINS="$(TOP_CLOCK_DELAY_PINS)" ECO_CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L \
 	ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_CONSTANT_PORTS=test_mode \
 	ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN_PS) ECO_REPORTS=$(TOP)/reports/asap7/scu/$(FAST_GRADE)_eco PLATFORM_DIR=$(ASAP7) \

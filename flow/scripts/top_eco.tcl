@@ -85,6 +85,11 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # put a delay cell in front of each such scan input, beside its flop
+# A pin that misses by more than one cell's delay gets a chain of them, one
+# for each ECO_DELAY_STEP_PS short of the margin; without the setting every
+# pin gets one.
+set step 1e9
+if {[info exists ::env(ECO_DELAY_STEP_PS)]} { set step $::env(ECO_DELAY_STEP_PS) }
 set touched {}
 set index 0
 foreach item $short {
@@ -92,10 +97,15 @@ foreach item $short {
     set db_pin [sta::sta_to_db_pin $pin]
     lappend touched [[$db_pin getNet] getName]
     lassign [[$db_pin getInst] getLocation] x y
-    insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name eco_hold_delay_$index -net_name eco_hold_net_$index
-    lappend touched [[$db_pin getNet] getName]
+    set cells [expr {max(1, int(ceil(($margin - [lindex $item 1]) / $step)))}]
+    for {set link 0} {$link < $cells} {incr link} {
+        set suffix [expr {$link == 0 ? "" : "_$link"}]
+        insert_buffer -buffer_cell $::env(ECO_DELAY_CELL) -load_pins $pin \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_hold_delay_$index$suffix -net_name eco_hold_net_$index$suffix
+        lappend touched [[$db_pin getNet] getName]
+    }
+    if {$cells > 1} { puts "eco:   $cells delay cells in front of [lindex $item 0]" }
     incr index
 }
 
