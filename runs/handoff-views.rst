@@ -54,8 +54,8 @@ FF       ring out      earliest clock-to-output       229.9        230.0       -
 Every figure agrees within 0.8 ps except the hold of ``ahb_hready``, where the
 model asks for 5.8 ps more than flat timing at SS (139.8 ps against 134.1 ps,
 rising) and 3.0 ps more at FF. The model is the stricter side there, and the
-worst AHB hold of both sides is the same port's. The cause was not looked
-into.
+worst AHB hold of both sides is the same port's. `The hold of ahb_hready`_
+gives the cause (run handoff-4).
 
 The AXI ports again cannot be compared (model against ``ref_clk``, flat
 against ``axi_aclk`` at its pin). Flat, the AXI inputs need 324.4 ps of setup
@@ -271,3 +271,39 @@ What was not run or compared
 * The bumps in handoff-1's LEF were those before the grid was rebuilt. The
   final bump pattern and its IR figures are in runs/top-grid.rst.
 * handoff-3 compared the top only, at SS and FF, in functional mode.
+
+The hold of ahb_hready
+----------------------
+
+Run handoff-4 rebuilt the 1.175 GHz layouts from a clean clone of commit
+5d049fc (the top's DEF byte for byte that of release 1.0), ran
+``make handoff-compare`` on 2 threads and found the same +5.8 ps (SS) and
++3.0 ps (FF) at ``ahb_hready``. Both sides have the same worst endpoint,
+``u_ahb_port.phase_open$_DFFE_PP_/D``. Flat timing reaches it from
+``ahb_hready`` through ``input17``, the inverter ``_416_``, ``_419_/B1``
+(AO32x1), ``_420_/B`` and two hold buffers, with a falling D at 142.20 ps, a
+clock at 269.37 ps and a library hold of 6.88 ps: 134.05 ps at SS, 112.50 ps
+rising and 102.73 ps falling at FF. The view's ``hold_rising`` arc starts at
+139.80 ps rising (SS) and 115.08 ps (FF).
+
+With that flop's check switched off, the view gives 115.86 ps, which is flat
+timing's next endpoint, so the flop sets the arc and no clock gate or latency
+difference is involved. The gap is the same at every slew point of the table.
+It comes from the model writer's treatment of joint inputs: ``_419_`` takes
+``ahb_hready`` on B1 and A3 through different nets, and the writer takes the
+two as switching together, which makes B1 to Y faster on the early side.
+Holding that one arc at flat timing's delay left 0.23 ps, in ``_420_``, and a
+view written without the joint treatment gave exactly flat timing's figures.
+In the layout B1 falls at 30.05 ps and A3 rises at 66.98 ps (SS), 37 ps apart
+and in opposite directions, and A3 rising switches off a parallel pull-up,
+so it can only slow Y's fall: flat timing is right.
+
+A sweep of flat timing over all 64 clock and data slew points of the table
+gave the model 5.75 to 5.76 ps more at SS (rise, 0.00 fall) and 2.52 to
+2.96 ps more at FF, never less. A view written without the joint treatment
+was optimistic at ``ahb_hwdata[21]`` (hold 15.1 ps low at SS, 7.7 ps at FF;
+setup 7.1 and 5.5 ps low), where ``u_register_bridge._408_`` takes one net on
+A2 and A3 and the joint switching is real. The view is therefore kept as
+written. The TT view, slews beyond the table, shift mode and the other
+ports' tables at nonzero slew were not examined.
+
