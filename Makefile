@@ -72,7 +72,7 @@ ci:
 	echo "ci: checks of the RTL exit $$status, layout and its checks exit $$layout"; \
 	test $$status -eq 0 -a $$layout -eq 0
 
-ci-function: model check-cases check-sources selftest-checks selftest-pll function-engine function-top \
+ci-function: model check-cases check-sources selftest-checks selftest-pll check-pll-divider selftest-pll-divider function-engine function-top \
     coverage-engine coverage-top mutants-engine mutants-top
 
 ci-engine: final-engine early-engine check-floorplan-engine check-slvt-engine timing-engine-place check-slack-engine \
