@@ -33,16 +33,11 @@ uncertainty_ns = [0.008, 0.025]
 
 [power]
 # each engine draws the power of its own sign-off run at this grade
-macro_mw.scu_engine = 72.0
+macro_mw.scu_engine = 70.5
 
-# The swap changes only the threshold flavour of cells, so every cell keeps
-# its place and every wire and via stays as the routed top has it before
-# the swap.
-[frozen]
-start = "build/flow/scu/grade1300/start.def"
-keep = ["ports", "logic", "placement", "clock_tree", "pins", "pin_order", "outline"]
-layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
-reason = "the last step of the 1.3 GHz top is a threshold swap on its routed layout"
+# No [frozen] table: the top is laid out anew for this grade, and its
+# closing threshold swap changed no cell, since the layout met setup at SS
+# with 21 ps to spare (runs/grade-1300.rst).
 
 # the grade's core clock, tighter than the limits' longest period
 [[timing.clock]]

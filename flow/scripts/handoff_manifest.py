@@ -23,7 +23,7 @@ def git(*words):
 def stale_stamps(flow):
     """Files whose content differs from what a layout stage's stamp recorded."""
     stale = []
-    stamps = sorted(pathlib.Path(flow).glob("*/stamps/*.sum"))
+    stamps = sorted([*pathlib.Path(flow).glob("*/stamps/*.sum"), *pathlib.Path(flow).glob("*/*/stamps/*.sum")])
     if not stamps:
         sys.exit(f"handoff manifest: no stage stamps under {flow}")
     for stamp in stamps:
@@ -33,7 +33,7 @@ def stale_stamps(flow):
                 continue
             path = pathlib.Path(words[1])
             if not path.is_file() or sha256(path) != words[0]:
-                stale.append(f"{stamp.parent.parent.name}/{stamp.name}: {words[1]}")
+                stale.append(f"{stamp.parent.parent.relative_to(flow)}/{stamp.name}: {words[1]}")
     return stale
 
 
