@@ -279,6 +279,7 @@ GRADE_ENGINE_DEF = $(ENGINE_FAST)/final.def
 GRADE_TOP_DEF = $(TOP_FAST)/final.def
 GRADE_ENGINE_LEF = $(ENGINE_FAST_VIEWS)/scu_engine.lef
 GRADE_TOP_PLACED = $(TOP_FAST)/placed.def
+GRADE_FLOW_SETTINGS = --set 'ASAP7_USE_VT=$(FAST_VT)' --set ENGINE_VIEWS=$(ENGINE_FAST_VIEWS)
 else
 GRADE_SUFFIX =
 GRADE_ENV =
@@ -287,6 +288,7 @@ GRADE_ENGINE_DEF = $(ENGINE_FINAL_DEF)
 GRADE_TOP_DEF = $(TOP_FINAL_DEF)
 GRADE_ENGINE_LEF = $(ENGINE_VIEWS)/scu_engine.lef
 GRADE_TOP_PLACED = $(TOP)/placed.def
+GRADE_FLOW_SETTINGS =
 endif
 GRADE_ENGINE_CONFIG = signoff/scu_engine$(GRADE_SUFFIX).toml
 GRADE_TOP_CONFIG = signoff/scu$(GRADE_SUFFIX).toml
@@ -302,4 +304,4 @@ grade-checks: grade-layouts $(ENGINE)/placed.def $(GRADE_TOP_PLACED)
 	$(PYTHON) scripts/check_slvt.py scu_engine $(GRADE_ENGINE_DEF)
 	$(PYTHON) scripts/check_slvt.py scu $(GRADE_TOP_DEF)
 	$(PYTHON) scripts/check_floorplan.py scu_engine --def $(ENGINE)/placed.def --config flow/scu_engine/config.mk
-	$(PYTHON) scripts/check_floorplan.py scu --def $(GRADE_TOP_PLACED) --config flow/scu/config.mk
+	$(PYTHON) scripts/check_floorplan.py scu --def $(GRADE_TOP_PLACED) --config flow/scu/config.mk $(GRADE_FLOW_SETTINGS)

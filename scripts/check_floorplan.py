@@ -425,6 +425,8 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--targets", default=str(ROOT / "scripts/check_targets.toml"))
     parser.add_argument("--work", default=str(ROOT / "build/checks/settings"))
+    parser.add_argument("--set", action="append", default=[], metavar="NAME=VALUE",
+                        help="a flow setting as a speed grade's steps give it")
     parser.add_argument("--pending", default=str(ROOT / "signoff/pending"),
                         help="pending list whose floorplan_LEVEL_ITEM rows stand for known misses, or none")
     args = parser.parse_args()
@@ -435,7 +437,7 @@ def main():
 
     # Read the settings, the views and the layout
     report.note(f"settings {args.config}")
-    settings = flow_settings(args.config, SETTINGS, args.work)
+    settings = flow_settings(args.config, SETTINGS, args.work, args.set)
     lefs = [settings["TECH_LEF"], settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
     masters, sites = read_lef(lefs)
     report.note(f"{len(masters)} masters from {len(lefs)} LEF files")

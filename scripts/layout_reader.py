@@ -100,8 +100,8 @@ def matches(name, patterns):
 
 # Flow settings
 
-def flow_settings(config, names, work):
-    """Evaluates settings through the stock flow's makefile, defaults included."""
+def flow_settings(config, names, work, overrides=()):
+    """Evaluates settings through the stock flow's makefile, defaults included, with NAME=VALUE overrides."""
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         raise CannotRun("FLOW_HOME is not set")
@@ -110,6 +110,7 @@ def flow_settings(config, names, work):
                f"DESIGN_CONFIG={config}", f"WORK_HOME={work}", "FLOW_VARIANT=base",
                f"SCU_ROOT={os.environ.get('SCU_ROOT', ROOT)}",
                f"SCU_BUILD={os.environ.get('SCU_BUILD', ROOT / 'build/flow')}"]
+    command += list(overrides)
     command += [f"print-{name}" for name in names]
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
