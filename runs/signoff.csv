@@ -16,6 +16,23 @@ scu,setup_slack_ns,0.044231
 scu,synth_cells,31524
 scu,timed_endpoints,51226
 scu,wire_length_um,1.29897e+06
+scu_1300,bench_match_rate_permille,1000
+scu_1300,bench_read_latency_cycles,5
+scu_1300,bench_workload_end_ns,3217
+scu_1300,bench_workload_start_ns,2427
+scu_1300,cell_area_um2,6807.24
+scu_1300,core_area_um2,159754
+scu_1300,die_area_um2,223584
+scu_1300,excepted_endpoints,55288
+scu_1300,exceptions,26
+scu_1300,hold_slack_ns,0.00195
+scu_1300,max_delays_ns,13.307
+scu_1300,period_ns,10
+scu_1300,power_mw,348.552
+scu_1300,setup_slack_ns,0.025518
+scu_1300,synth_cells,32092
+scu_1300,timed_endpoints,51226
+scu_1300,wire_length_um,1.24713e+06
 scu_engine,bench_match_rate_permille,1000
 scu_engine,bench_read_latency_cycles,5
 scu_engine,bench_workload_end_ns,1905
