@@ -8,7 +8,11 @@ from a second reading of the plan and the requirements; like the first, it ran
 nothing. Findings R3-1 to R3-5 come from a review of the top's first routed
 layout against its IR results, and G-1 to G-6 from an independent review of
 the derived supply grid, made on the check's own current and voltage files,
-the layout database and engine IR and DRC runs of its own. "Open" in the last column means that the test or run exists but does
+the layout database and engine IR and DRC runs of its own. R4-1 to R4-3 come
+from a review of release 1.0, and P-1 to P-6 from a review of the plan for
+the 1.3 GHz grade (*Specification*, section "Speed grades") before it was
+built, made on the trial ECO's databases and reports with timing runs of its
+own. "Open" in the last column means that the test or run exists but does
 not pass yet, or does not exist yet; signoff/pending and the README list those.
 
 .. list-table::
@@ -281,3 +285,88 @@ not pass yet, or does not exist yet; signoff/pending and the README list those.
      - None: the spacing meets the rule and the enclosure rules are among
        those a stock block breaks, which sign-off does not judge.
      - the top's DRC in its sign-off run
+   * - R4-1
+     - The README named release 1.0 by a tag, which a clone of the main
+       branch does not carry.
+     - minor
+     - Releases are named by commit in the README and the release record.
+     - README, ``runs/release.rst``
+   * - R4-2
+     - The top's Liberty asked 5.8 ps (SS) and 3.0 ps (FF) more hold at
+       ``ahb_hready`` than flat timing, with no cause given.
+     - minor
+     - Cause found: the model writer takes two inputs of one gate behind the
+       port as switching together. The view is pessimistic at every slew
+       point and is kept; a view written without that treatment is up to
+       15 ps optimistic at ``ahb_hwdata``. *Integration notes*, section
+       "Using the timing model".
+     - handoff-4 (``runs/handoff-views.rst``)
+   * - R4-3
+     - Faster cells shorten short paths too. Ring station 0's hold already
+       rests on the constraints' BUFx2 driver, so a sped-up cell there can
+       break it.
+     - serious
+     - The threshold swap never changes a cell whose output has less than
+       10 ps of hold slack at FF, nor registers, clock gates or clock cells,
+       and the swap's check lists every endpoint under 10 ps before and
+       after.
+     - engine-1300-eco and top-1300-eco (``runs/grade-1300.rst``), hold at
+       FF in both grades' sign-off and flat runs
+   * - P-1
+     - The PLL control refused dividers above 47 (``DIV_MAX``), so nothing
+       could set the core to 1.3 GHz, which needs 52.
+     - serious
+     - The 1.3 GHz grade's build sets ``SCU_PLL_DIV_MAX`` = 52; both grades
+       still reset to 47. The top is synthesized and laid out anew for the
+       grade. The testbench, written for the 1.175 GHz grade, expects 48 to
+       be refused, so its run ``test=pll`` fails on the 1.3 GHz top and
+       stays listed.
+     - ``make check-pll-divider`` (52 taken, 53 refused; 47 and 48 on the
+       1.175 GHz control) and its self-test; scu_1300 bench run
+       ``test=pll`` (open, listed)
+   * - P-2
+     - The 10 ps hold bound is per cell: four swapped cells on one path from
+       ``xbar_req_ready`` took 8.4 ps of its hold at FF (19.1 to 10.7 ps),
+       and a path that starts just over 10 ps could end under release 1.0's
+       worst hold.
+     - moderate
+     - The swap keeps the 10 ps bound that R4-3 sets, and its check lists
+       every endpoint under 10 ps at FF before and after the swap; the
+       worst hold did not move (engine +2.2 ps in the flow, +0.64 ps at
+       sign-off).
+     - engine-1300-eco, engine-1300-signoff-1, flat-1300-1
+   * - P-3
+     - The engine's first budgets at 769 ps left the crossbar 304 ps plus
+       50 ps of skew, where the top's crossbar takes 394 to 409 ps pin to
+       pin, so an engine at its budgets would fail the loop by about 40 ps.
+     - moderate
+     - The engine keeps 160 ps out and 210 ps in (budgets 584 and 534 ps),
+       which its swapped layout meets, and leaves the crossbar and skew
+       374 ps. The loop is judged across both levels in flat timing, where
+       the engines' real arcs are shorter than their budgets.
+     - engine-1300-signoff-1, flat-1300-1
+   * - P-4
+     - The grade's sign-off configurations took the limits' 851 ps as the
+       longest period and gave no tighter one; the engine's bench ran at
+       851 ps, and the engines' power at the top was typed in before any
+       run.
+     - moderate
+     - Both grade configurations bound ``core_clk`` to 0.769 ns, the engine's
+       design description clocks its bench at 769 ps, and the top takes the
+       engine's power from engine-1300-signoff-1 (70.5 mW). The top's bench
+       cannot run the core faster than 851 ps (P-1), so the top's own power
+       stays at the 1.175 GHz workload's rate, as the README says.
+     - engine-1300-signoff-1 (power at 0.769 ns), top-1300-signoff-2
+   * - P-5
+     - The project's SLVT check read only the placed DEF, before any swap.
+     - minor
+     - ``make signoff`` runs the SLVT check on each level's final DEF of the
+       selected grade and the floorplan check on its placed DEF.
+     - ``make grade-checks`` in release-1.1
+   * - P-6
+     - The grade's make targets did not build the frozen check's start, nor
+       the swapped engine's shift-mode views.
+     - minor
+     - Both are built by ``make fast-top``; the top's start is its own
+       routed layout before the swap.
+     - ``make signoff GRADE=1300`` from a clean checkout (release-1.1)

@@ -11,10 +11,85 @@ shared banks, the crossbar, the PLL and the ring stations. Ports and registers
 are given in *Interfaces and registers*, and the structure, floorplan and
 budgets in *Specification*.
 
-The design is signed off at both levels, and these notes describe release 1.0
-(tag ``v1.0``), whose clean-checkout sign-off is run release-1.0.
-The figures below name the run that made each of them, and the runs are
-recorded in ``runs/``.
+The block comes in two speed grades, 1.175 GHz and 1.3 GHz, which differ
+only in the core clock (*Specification*, section "Speed grades"). These notes
+describe release 1.1, which holds both. The 1.175 GHz grade is the layout of
+release 1.0 (commit aac133a), byte for byte, and is signed off at both levels.
+Unless a section names the 1.3 GHz grade, its figures are those of the
+1.175 GHz grade. The figures below name the run that made each of them, and
+the runs are recorded in ``runs/``.
+
+Speed grades
+------------
+
+You build one grade's views with ``make handoff`` (1.175 GHz, into
+``build/handoff/``) or ``make handoff GRADE=1300`` (1.3 GHz, into
+``build/handoff_1300/``). Both grades have the same outline, pins, supply
+pins and bumps, so either abstract fits the same place on the die.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - 1.175 GHz grade
+     - 1.3 GHz grade
+     - Runs (1.175, 1.3)
+   * - core clock at SS, PLL divider
+     - 851 ps, ``DIV`` = 47
+     - 769 ps, ``DIV`` = 52 (reset 47)
+     - *Specification*
+   * - setup and hold at sign-off, engine
+     - +27.8 ps, +0.64 ps
+     - +15.3 ps, +0.64 ps
+     - engine-signoff-4, engine-1300-signoff-2
+   * - setup and hold at sign-off, top
+     - +44.2 ps, +0.49 ps
+     - +25.5 ps, +1.95 ps
+     - top-signoff-4, top-1300-signoff-2
+   * - flat setup at SS and hold at FF
+     - +26.1 ps, +0.29 ps
+     - +14.2 ps, +1.96 ps
+     - flat-4, flat-1300-1
+   * - clock insertion and skew from ``CLKOUT``, SS
+     - 510.7 ps, 95.4 ps
+     - 522.5 ps, 93.8 ps
+     - flat-4, flat-1300-1
+   * - workload power at TT, engine
+     - 65.3 mW
+     - 70.5 mW
+     - engine-signoff-4, engine-1300-signoff-2
+   * - workload power at TT, top with four engines
+     - 327.4 mW
+     - 348.6 mW (estimate, see below)
+     - top-signoff-4, top-1300-signoff-2
+   * - static IR drop, engine (limit 0.8%)
+     - 0.615%
+     - 0.681%
+     - engine-ir-feeds, engine-1300-signoff-2
+   * - static IR drop, top (limit 2.2%)
+     - 1.768%
+     - 1.536% (estimate, see below)
+     - top-signoff-4, top-1300-signoff-2
+   * - PLL pin drop, VDD and VSS (limit 6.3 mV)
+     - 3.52 mV, 0.59 mV
+     - 3.52 mV, 0.59 mV
+     - check-pll-top on both runs
+   * - SLVT share, engine and top (limit 32%)
+     - 0%, 0%
+     - 9.02%, 2.43%
+     - ``make grade-checks``
+
+The top's bench runs the core at the PLL's reset divider, 47, and cannot run
+it faster (*Design review*, P-1), so the 1.3 GHz top's own cells are counted
+at the 851 ps workload's activity. The engines are counted at their own
+769 ps runs (4 x 70.5 mW). The top's own logic draws 66 mW at 851 ps in the
+1.175 GHz grade, so the 1.3 GHz top's power at 769 ps is about 7 mW more
+than the figure given, and its IR drop about 0.04% more; both stay well
+inside their limits. Port budgets, pins and bumps are the same in both
+grades, and the top's interface figures of the 1.3 GHz grade are in
+runs/grade-1300.rst.
+
 
 Hand-over
 ---------
@@ -273,8 +348,9 @@ extraction (flat-5), at SS for setup and insertion and at FF for hold.
        1,000 ps like a crossing
      - 985.3 ps left of the bound
    * - ``CLKOUT``
-     - ``REFCLK`` x ``DIV`` / 4, 1.175 GHz at the reset value ``DIV`` = 47;
-       ``core_clk`` is created on this pin
+     - ``REFCLK`` x ``DIV`` / 4: 1.175 GHz at the reset value ``DIV`` = 47,
+       and 1.3 GHz at ``DIV`` = 52 in the 1.3 GHz grade; ``core_clk`` is
+       created on this pin
      - 415.3 to 510.7 ps of insertion at every core sink, 95.4 ps of skew
 
 ``LOCK`` is read only in the reference domain. ``pll_control`` takes it as
@@ -286,7 +362,9 @@ stable once the synchronized value has stayed high for 64 reference cycles
 where the core tree starts. The switch selects ``CLKOUT`` or ``ref_clk``
 without a glitch, so the core domain always has a clock. Software changes the
 frequency through ``PLL_DIV`` and ``PLL_CTRL``, which accept ``DIV`` from 1 to
-47. For a planned change, ``pll_control`` moves the core to ``ref_clk`` while
+47 in the 1.175 GHz grade and from 1 to 52 in the 1.3 GHz grade. Both grades
+start at 47; to run the 1.3 GHz grade at its rated clock, software writes 52
+once the PLL has locked. For a planned change, ``pll_control`` moves the core to ``ref_clk`` while
 ``CLKOUT`` is still good, changes ``DIV`` or raises ``RESET``, waits for a
 stable ``LOCK`` and moves the core back. The core keeps its state and runs at
 100 MHz meanwhile. An unplanned fall of ``LOCK`` or a ``ref_rst_n`` forces

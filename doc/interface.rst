@@ -327,7 +327,8 @@ Address            Name                 Domain   Fields
                                                  [2] ``ERROR``, [5:4] first error
                                                  response; 1 and 2 cleared by ``START``
 0x0100             ``PLL_DIV``          ref      RW, [7:0] ``DIV``, reset 47;
-                                                 values 1 to 47 accepted
+                                                 values 1 to 47 accepted,
+                                                 1 to 52 in the 1.3 GHz grade
 0x0104             ``PLL_CTRL``         ref      RW, [0] hold the PLL in reset
 0x0108             ``PLL_STATUS``       ref      RO/W1C, [0] ``LOCK``,
                                                  [1] core on ``CLKOUT``, [2] a planned
@@ -337,6 +338,11 @@ Address            Name                 Domain   Fields
 0x1000 + 0x100 n   engine *n* window    core     engine *n* register at offset
                                                  ``ahb_haddr[7:0]``
 =================  ===================  =======  ==========================================
+
+``CLKOUT`` runs at four times the reference over ``DIV``: 851 ps at 47 and
+769 ps (1.3 GHz) at 52. Each speed grade refuses a divider that would run the
+core faster than the grade's sign-off period (*Specification*, section
+"Speed grades").
 
 All top registers other than ``SCU_ID``, ``PLL_DIV`` and ``PLL_STATUS`` are
 zero after reset; ``PLL_STATUS`` reads 0x3 once the PLL has locked and the core

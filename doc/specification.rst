@@ -276,6 +276,62 @@ four-phase handshake of a bridge. The constraints bound each crossing to the
 shorter period of its pair, without clock latency and with no hold check.
 ``LOCK`` and the three reset ports are bounded in the same way.
 
+Speed grades
+~~~~~~~~~~~~
+
+The block is built in two speed grades, which differ only in the core clock.
+``GRADE`` selects one for every target that builds, signs off or hands off a
+layout (``make signoff GRADE=1300``); without it you get the 1.175 GHz grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 28 28
+
+   * - Grade
+     - ``core_clk``
+     - PLL divider, reset and highest
+     - Engine layout
+     - Top layout
+   * - 1175
+     - 851 ps
+     - 47 and 47
+     - the flow's own
+     - the flow's own
+   * - 1300
+     - 769 ps
+     - 47 and 52
+     - the 1.175 GHz engine after a threshold swap
+     - its own run at 769 ps with SLVT allowed in repair, then the port ECO
+       and a threshold swap
+
+Every other clock, the uncertainty, the derates, the top's port budgets, the
+insertion and skew limits and the IR-drop shares are the same in both grades.
+The functional constraints take the core period from ``CORE_PERIOD_PS``, which
+only the 1.3 GHz grade's steps set, so the 1.175 GHz layouts are the same
+whichever grade is built. Each grade has its own sign-off configurations
+(``scu_engine`` and ``scu``, ``scu_engine_1300`` and ``scu_1300``) and its own
+rows in the sign-off record.
+
+Both grades come out of reset at divider 47. The 1.3 GHz grade accepts
+dividers up to 52, so software raises the core clock to 1.3 GHz through the
+PLL control's normal sequence (*Interfaces and registers*, section
+"Register map"). Because this limit is logic, the 1.3 GHz top is synthesized and
+laid out anew. The engine's logic is the same in both grades, so its
+1.3 GHz layout is the routed 1.175 GHz engine with faster cells.
+
+The threshold swap changes cells to a faster flavour of the same function and
+drive. The kit's LVT, RVT and SLVT cells have the same outline, pins and metal
+and differ only in their threshold implant, so no cell moves and no wire
+changes. The swap leaves registers, latches, clock gates and every cell that
+drives a clock net as they are, so no clock arrival moves. It also leaves
+every cell whose output has less than 10 ps of hold slack at FF, timed in a
+session of its own before the swap. Each pass then takes every other cell on
+a path with less than 10 ps of setup slack at SS one flavour faster (RVT to
+LVT, LVT to SLVT) and times again, until the worst slack is 10 ps or no cell
+is left. The sign-off configuration's ``[frozen]`` table holds placement,
+pins, outline, clock tree and every routing layer to the layout before the
+swap, and lets only cell sizes differ.
+
 Modes
 ~~~~~
 
@@ -1243,8 +1299,8 @@ Budgets
      - Value
      - Judged by
    * - core period at SS
-     - 851 ps, with 25 ps setup and 8 ps hold uncertainty and 5% OCV (10% on
-       the SRAMs)
+     - 851 ps in the 1.175 GHz grade and 769 ps in the 1.3 GHz grade, with
+       25 ps setup and 8 ps hold uncertainty and 5% OCV (10% on the SRAMs)
      - sign-off
    * - fabric, reference and shift periods
      - 1.000 ns, 10 ns, 10 ns
@@ -1398,6 +1454,52 @@ returns as ready in one cycle: 200 ps in the engine out, 326 ps in the
 crossbar, 250 ps in the engine in and 50 ps of skew, which add up to
 851 - 25 = 826 ps. ``csr_ready`` follows ``rst_n`` combinationally, so that path
 has 851 - 25 - 300 - 300 = 226 ps inside the engine.
+
+At 769 ps the budgets are re-split from the top's timing at that period. The
+top's crossbar took 394 to 409 ps from an engine's request pins to the
+others' ``xbar_req_ready`` on release 1.0's layout, so the engine gives up
+40 ps on each side of the loop and the reset input gives 50 ps to it. The
+other budgets stay, since their paths inside the engine met at 769 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports, 1.3 GHz grade
+     - Outside
+     - Inside the engine
+     - Note
+   * - ``xbar_req_valid``, ``xbar_req_write``, ``xbar_req_addr`` out
+     - 584 ps
+     - 160 ps
+     - request loop
+   * - ``xbar_req_ready`` in
+     - 534 ps
+     - 210 ps
+     - request loop
+   * - ``xbar_req_wdata`` out
+     - 400 ps
+     - 344 ps
+     -
+   * - ``xbar_rsp_valid``, ``xbar_rsp_rdata``, ``csr_*`` in and out
+     - 300 ps
+     - 444 ps
+     - registered at both ends
+   * - ``rst_n`` in
+     - 250 ps
+     - 494 ps
+     - 194 ps to ``csr_ready``
+   * - test ports in ``func``
+     - 193 ps
+     - 551 ps
+     - a quarter of the period
+
+The loop then has 160 ps out, 374 ps for the crossbar with its skew and
+210 ps in, which add up to 769 - 25 = 744 ps. The crossbar's share is below
+what the top's crossbar takes pin to pin, so the loop closes only because
+the engines' real arcs are shorter than their budgets; flat timing judges it
+across both levels. ``csr_ready`` has 769 - 25 - 250 - 300 = 194 ps inside
+the engine.
 
 Known risks
 -----------

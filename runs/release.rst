@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit aac133a, tagged ``v1.0``. It was signed off by one
+Release 1.0 is commit aac133a. It was signed off by one
 ``make signoff`` from a clean checkout of that commit, with an empty build
 folder (run release-1.0), followed by ``signoff run --release`` at each level
 on the same build and ``make handoff``.
