@@ -69,3 +69,15 @@ handoff-3,scu,Liberty against flat timing at the AHB and ring ports (make handof
 flat-5,scu,flat timing with the PLL pins and sink groups (signoff-clean-1's runs),26.1,0.0,0.3,,,,,64a098c
 release-1.0,all,make signoff from a clean checkout (67 min; SIGNOFF PASS at both levels) and signoff run --release at both levels (SIGNOFF PASS),44.2,0.0,0.5,0,0,,,aac133a
 ci-5,all,CI on a clean clone (16 min 35 s; passed),,,,,,,,aac133a
+grade-analysis,all,release 1.0's routed databases and flat timing at 769 ps (flow extraction; engine 244 failing registers and top 6 endpoints; flat 3954 endpoints),-60.5,-71996,3.0,,,,,ea3a71a
+engine-1300-eco,scu_engine,threshold swap on the routed engine at 769 ps (8564 cells swapped; SLVT 9.02%; flow extraction),7.1,0.0,2.2,0,,,77373,5db401d
+top-1300-route-1,scu,layout run at 769 ps with LVT and RVT only (stopped at the route gate),-62.8,-99.2,26.7,0,,,32092,5db401d
+top-1300-route-2,scu,layout run at 769 ps with SLVT in repair (SLVT 2.43%; no router violation; flow extraction),21.2,0.0,1.8,0,0,,32092,5db401d
+engine-1300-signoff-1,scu_engine,whole sign-off of the 1.3 GHz engine (29 passed; record had no row),15.3,0.0,0.64,0,0,,71166,5db401d
+engine-1300-signoff-2,scu_engine,whole sign-off with --record (SIGNOFF PASS; 70.5 mW; IR 0.681%),15.3,0.0,0.64,0,0,,71166,5db401d
+top-1300-signoff-1,scu,whole sign-off of the 1.3 GHz top (stopped in DRC after removal missed by 11.5 ps in shift mode at FF),,,,,,,32092,5db401d
+top-1300-signoff-2,scu,whole sign-off with --record after the ECO's delay chains (SIGNOFF OPEN: 25 passed; bench test=pll and the checks that need it open),25.5,0.0,1.95,0,0,,32092,d163991
+flat-1300-1,scu,flat timing of the 1.3 GHz grade at 769 ps (every item passing; insertion 522.5 ps; skew 93.8 ps),14.2,0.0,1.96,,,,,9b9a481
+engine-1300-release,scu_engine,signoff run --release on the 1.3 GHz engine (SIGNOFF PASS; 30 passed; 26 min 32 s),15.3,0.0,0.64,,,,,d163991
+handoff-1300-1,scu,make handoff GRADE=1300 (28 files and manifest) and make handoff-compare (AHB and ring within 0.9 ps but ahb_hready hold +5.8 ps),25.5,,,,,,,07344cc
+handoff-4,scu,cause of the top Liberty's extra hold at ahb_hready (the model writer's joint inputs; pessimistic at every slew),,,,,,,,5d049fc
