@@ -328,9 +328,11 @@ every cell whose output has less than 10 ps of hold slack at FF, timed in a
 session of its own before the swap. Each pass then takes every other cell on
 a path with less than 10 ps of setup slack at SS one flavour faster (RVT to
 LVT, LVT to SLVT) and times again, until the worst slack is 10 ps or no cell
-is left. The sign-off configuration's ``[frozen]`` table holds placement,
-pins, outline, clock tree and every routing layer to the layout before the
-swap, and lets only cell sizes differ.
+is left. The engine's sign-off configuration has a ``[frozen]`` table that
+holds placement, pins, outline, clock tree and every routing layer to the
+layout before the swap, and lets only cell sizes differ. The top's own
+layout run met 769 ps with 21 ps to spare, so its closing swap changed no
+cell and its configuration has no such table.
 
 Modes
 ~~~~~
