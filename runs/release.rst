@@ -1,5 +1,109 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 07344cc. It holds the 1.175 GHz grade, whose layouts
+are those of release 1.0, and the 1.3 GHz grade (*Specification*, section
+"Speed grades"). The commits after it only record runs and their results.
+
+Sign-off of each grade from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each grade was built in a fresh clone of commit 07344cc, with ``build`` a
+link to an empty folder and no other folder beside the clone, and both ran
+side by side on 4 threads and 4 jobs each.
+
+The 1.3 GHz grade (run release-1.1-1300) took 2 h 12 min and exited 0.
+``make signoff GRADE=1300`` built the 1.175 GHz engine and the 1.3 GHz top
+from RTL, the engine's swap, the top's port ECO and swap, then ran both
+sign-off runs, flat timing, the PLL check and the grade's SLVT and floorplan
+checks:
+
+.. code-block:: text
+
+   SIGNOFF PASS scu_engine_1300: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF OPEN scu_1300 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat timing of scu: 0 failed
+   pll keep-out and supply: 6 passed, 0 failed
+   slvt scu_engine: 1 passed, 0 failed
+   slvt scu: 1 passed, 0 failed
+   floorplan scu_engine: 13 passed, 0 failed
+   floorplan scu: 19 passed, 0 failed
+   exit 0 after 7924 s
+
+Both runs passed the record check (18 of 18 and 19 of 19 items) against the
+grade's rows of runs/signoff.csv, and the routed DEFs of both levels are byte
+for byte those of the runs recorded in runs/grade-1300.rst. The top is open
+on the four items that signoff/pending lists: the testbench's run
+``test=pll`` expects ``PLL_DIV`` = 48 to be refused, which the grade takes.
+No ``../shared/lock`` lies beside a clean clone, so the lock check had
+nothing to compare there; it passed in the project's own checkout.
+
+The 1.175 GHz grade (run release-1.1-1175) first built both levels from RTL
+to GDS in the empty build folder and passed the engine's sign-off, and then
+the top's sign-off was stopped by the machine running out of memory, with
+three top-level sign-off runs side by side (the other two were the 1.3 GHz
+grade's and the top's release run below)::
+
+   make: *** [Makefile:103: signoff] Killed
+
+``make signoff`` then ran again in the same build on 4 threads and 6 jobs,
+with nothing else beside it for most of the time. Every layout stage's
+stamp matched, so no layout was built again, and it ran the whole sign-off
+of both levels, flat timing, the PLL check and the SLVT and floorplan checks
+in 1 h 34 min:
+
+.. code-block:: text
+
+   SIGNOFF PASS scu_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS scu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   flat timing of scu: 0 failed
+   pll keep-out and supply: 6 passed, 0 failed
+   slvt scu_engine: 1 passed, 0 failed
+   slvt scu: 1 passed, 0 failed
+   floorplan scu_engine: 13 passed, 0 failed
+   floorplan scu: 19 passed, 0 failed
+   exit 0 after 5660 s
+
+The routed DEFs of both levels are byte for byte those of release 1.0
+(SHA-256 fa525a68 for the engine, 4cce9dce for the top).
+
+Both runs passed the record check against runs/signoff.csv, and flat timing gave +26.10 ps of setup at SS and +0.29 ps of hold at FF, as for release 1.0.
+
+
+Release runs
+~~~~~~~~~~~~
+
+``signoff run --release`` ran on the 1.3 GHz grade's databases in the
+project's build (commit d163991, the same layouts), at each level, on 4
+jobs. The engine took 26 min 32 s, the top 95 min beside the clean-checkout
+runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS scu_engine_1300: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF FAIL scu_1300 (not signed off): 26 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars allow no open item, so the top's four listed items fail
+there:
+
+.. code-block:: text
+
+   FAIL  bench        13 of 14 items passed, 1845 s
+           fail run/test=pll,seed=8: BENCH FAIL  6039.870 ns write 00000030 to PLL_DIV answered  OKAY, expected ERROR, after: 5969.870 ns refused PLL_DIV values
+   ERROR coverage     1 of 2 items passed, 994 s
+   ERROR mutants      0 of 1 items passed, 1657 s
+   FAIL  gatesim      18 of 20 items passed, 2466 s
+
+``make handoff GRADE=1300`` built all 28 views and the manifest
+(handoff-1300-1, runs/grade-1300.rst). CI (ci-6, commit 71261ae) passed on
+a clean clone with an empty HOME in 17 min 52 s.
+
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit aac133a. It was signed off by one
 ``make signoff`` from a clean checkout of that commit, with an empty build
@@ -7,7 +111,7 @@ folder (run release-1.0), followed by ``signoff run --release`` at each level
 on the same build and ``make handoff``.
 
 Sign-off from a clean checkout
-------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The checkout was a fresh clone of commit aac133a, with ``build`` a link to an
 empty folder. ``make signoff`` built both levels from RTL to GDS, ECO stages
@@ -51,7 +155,7 @@ The project's own scripts on those runs:
   notes unchanged.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 ``signoff run signoff/scu_engine.toml --release -j 4`` and
 ``signoff run signoff/scu.toml --release -j 8`` ran on the same build, each
@@ -229,7 +333,7 @@ ASAP7 has no LVS deck. One control mutant of the top survived (survivor 94,
 the scanner-0 range bit of ``u_engine_3``), within the 70% bar.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make handoff HANDOFF_RUN=release-1.0`` on the same build wrote the 28 views
 and the manifest in 24 s. The manifest names run release-1.0 and commit
@@ -247,7 +351,7 @@ unset HOME passed in 16 min 35 s (ci-5), after the release runs had ended:
    ci: checks of the RTL exit 0, layout and its checks exit 0
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * The hand-off views were not compared with flat timing in this run. The
   comparison on this layout is handoff-3 (runs/handoff-views.rst).

@@ -81,3 +81,7 @@ flat-1300-1,scu,flat timing of the 1.3 GHz grade at 769 ps (every item passing; 
 engine-1300-release,scu_engine,signoff run --release on the 1.3 GHz engine (SIGNOFF PASS; 30 passed; 26 min 32 s),15.3,0.0,0.64,,,,,d163991
 handoff-1300-1,scu,make handoff GRADE=1300 (28 files and manifest) and make handoff-compare (AHB and ring within 0.9 ps but ahb_hready hold +5.8 ps),25.5,,,,,,,07344cc
 handoff-4,scu,cause of the top Liberty's extra hold at ahb_hready (the model writer's joint inputs; pessimistic at every slew),,,,,,,,5d049fc
+ci-6,all,CI on a clean clone with an empty HOME (17 min 52 s; passed),,,,,,,,71261ae
+release-1.1-1300,all,make signoff GRADE=1300 from a clean checkout (2 h 12 min; engine SIGNOFF PASS; top SIGNOFF OPEN with the four listed bench items),25.5,0.0,1.95,0,0,,,07344cc
+release-1.1-1175,all,make signoff from a clean checkout (first stopped by the machine's memory in the top's sign-off; run again in the same build: SIGNOFF PASS at both levels in 1 h 34 min),44.2,0.0,0.49,0,0,,,07344cc
+top-1300-release,scu,signoff run --release on the 1.3 GHz top (SIGNOFF FAIL: bench; coverage; mutants; gatesim; 95 min),25.5,0.0,1.95,,,,,d163991
