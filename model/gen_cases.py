@@ -795,6 +795,38 @@ def case_workload(case):
     case.judge_rate = True
 
 
+def unaligned_root_layout(rng, scanner):
+    """Segment and coordinate bases that put a root's first entry at 3 modulo 4."""
+    segment_base = rng.randrange(0, 48)
+    coordinate_base = segment_base + 2 + rng.randrange(0, 6)
+    coordinate_base += (3 - coordinate_base) % 4
+    return {scanner: (segment_base, coordinate_base)}
+
+
+def case_unaligned_root_b(case):
+    rng = case.rng
+    outer_a = random_fiber(rng, 32, 64)
+    root_b = random_fiber(rng, 18, 1000)
+    inner_a = [list(root_b) for _ in outer_a]
+    operands = two_level(rng, outer_a, inner_a, None, [root_b], repeat=1)
+    bases = stage_operands(case, operands, BANKS, unaligned_root_layout(rng, 3))
+    stage_run(case, operands, bases, 3, repeat=1)
+    case.list_addr = case.place_list(3)
+    case.judge_rate = True
+
+
+def case_unaligned_root_a(case):
+    rng = case.rng
+    root_a = random_fiber(rng, 18, 1000)
+    outer_b = random_fiber(rng, 32, 64)
+    inner_b = [list(root_a) for _ in outer_b]
+    operands = two_level(rng, None, [root_a], outer_b, inner_b, repeat=2)
+    bases = stage_operands(case, operands, BANKS, unaligned_root_layout(rng, 1))
+    stage_run(case, operands, bases, 3, union=1, repeat=2)
+    case.list_addr = case.place_list(3)
+    case.judge_rate = True
+
+
 ENGINE_CASES = [
     ("intersect_reduce", case_intersect_reduce),
     ("union_reduce", case_union_reduce),
@@ -817,6 +849,8 @@ ENGINE_CASES = [
     ("empty_sides", case_empty_sides),
     ("empty_roots", case_empty_roots),
     ("fp_pair_sums", case_fp_pair_sums),
+    ("unaligned_root_b", case_unaligned_root_b),
+    ("unaligned_root_a", case_unaligned_root_a),
 ]
 
 
@@ -855,7 +889,7 @@ def generate_engine_case(folder, name, builder, seed, lanes):
     bank_in = list(case.bank)
     engine = Engine(case.bank, lanes)
     engine.start(case.list_addr, case.list_len)
-    if name == "workload":
+    if case.judge_rate and case.slack is None:
         check_rate_case(name, engine)
 
     folder.mkdir(parents=True)

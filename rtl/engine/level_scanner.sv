@@ -226,7 +226,10 @@ module level_scanner (
   assign fetch_empty = range_length[fetch_slot] == 10'd0;
   assign fetch_final = fetch_word == range_last_word[fetch_slot];
   assign fetch_same = last_fetch_valid && (fetch_word == last_fetch_addr);
-  assign word_space = !word_valid[1] && !(word_valid[0] && fetch_pending);
+  // A word popped in this cycle frees its slot for the read issued now, so
+  // that two one-entry words in a row do not starve the unpacker.
+  assign word_space = word_pop ? !(word_valid[1] && fetch_pending)
+                               : !word_valid[1] && !(word_valid[0] && fetch_pending);
   assign fetch_read = fetch_avail && !fetch_empty && !fetch_same && word_space;
   assign fetch_advance = fetch_avail && (fetch_empty || fetch_same || word_space);
 
