@@ -425,8 +425,9 @@ the reset. The engine's ``csr_ready`` is low while its ``rst_n`` is low, and
 its ``xbar_req_valid`` is low from the first edge of the reset. The
 crossbar's grants are in the same domain as the engines and fall with them.
 
-The register bridge keeps its address, data and write registers without reset,
-so a reset on one side cannot change what the other side is still reading.
+The register bridge loads its address, data and write registers at the edge
+that raises a request and keeps them without reset until the next request, so
+a reset on one side cannot change what the other side is still reading.
 After a reset of either side, the fabric side holds a clear request. The far
 side confirms it only once it sees no request, holds no acknowledge and has no
 access in progress, and it then marks itself linked. The fabric side raises a
@@ -434,8 +435,10 @@ new request only after the clear has been confirmed and withdrawn, the link is
 seen and its synchronized acknowledge is low. It answers ERROR if it sees the
 far side in reset before the acknowledge, or if the link drops while it waits.
 An AHB access in the first cycle after ``fab_rst_n`` rises is therefore
-accepted and takes wait states until the handshake is done. The PLL bridge
-follows the same rule.
+accepted and takes wait states until the handshake is done. The AHB port holds
+an address phase that the bus takes while the port's reset synchronizer still
+holds it, and runs it once the port leaves reset. The PLL bridge follows the
+same rule.
 
 PLL
 ---

@@ -12,6 +12,11 @@ module scu_tb;
   localparam longint unsigned SPARE_ADDRESS = 64'(SPARE_LINE) * 32;
   localparam int INPUT_LINES = 48;
   localparam int OUTPUT_LINES = 8;
+`ifdef SCU_PLL_DIV_MAX
+  localparam int PLL_DIV_MAX = `SCU_PLL_DIV_MAX;
+`else
+  localparam int PLL_DIV_MAX = 47;
+`endif
 
   // clocks and resets
   logic ref_clk = 1'b0;
@@ -150,6 +155,7 @@ module scu_tb;
   scu_tb_ahb_checker u_ahb_checker (
     .hclk      (fab_clk),
     .hresetn   (fab_rst_n),
+    .hready    (ahb_hready),
     .hreadyout (ahb_hreadyout),
     .hresp     (ahb_hresp)
   );
@@ -1504,6 +1510,131 @@ module scu_tb;
   endtask
 
   // test: resets of each domain alone
+  // An access in the first cycle after a fabric reset, on a bus whose HREADY
+  // comes from another subordinate while this port is in reset, and a
+  // register read cut by a fabric reset while the core runs on ref_clk,
+  // followed by a START that must take effect exactly once.
+  task automatic fabric_reset_first_access();
+    int tag;
+    int next_tag;
+    logic [31:0] rdata;
+    logic [31:0] status;
+    logic [31:0] value;
+    bit error;
+    int list_line;
+    int twice;
+
+    u_ahb.foreign_percent = 0;
+    u_ahb.gap_percent = 0;
+
+    // HREADY held high by the default subordinate through the reset
+    note("fabric reset with HREADY high, then an access in the first cycle");
+    u_ahb.default_slave = 1;
+    for (int hold = 1; hold <= 3; hold++)
+      for (int offset = 0; offset < 3; offset++)
+        for (int write = 0; write < 2; write++) begin
+          wait_fab(20);
+          @(posedge fab_clk);
+          #0.3ns;
+          fab_rst_n = 1'b0;
+          wait_fab(hold);
+          #(0.1ns + offset * 0.4ns);
+          value = 32'(1 + 6 * hold + 2 * offset + write) & 32'h3F;
+          fab_rst_n = 1'b1;
+          if (write)
+            tag = registers.issue(1, IRQ_ENABLE, value);
+          else
+            tag = registers.issue(0, PLL_DIV, 32'h0);
+          registers.wait_result(tag, rdata, error);
+          if (error)
+            fail($sformatf("%s presented in the first cycle after a fabric reset of %0d cycles answered ERROR",
+                           write ? "write to IRQ_ENABLE" : "read of PLL_DIV", hold));
+          else if (!write && rdata !== 32'd47)
+            fail($sformatf("read of PLL_DIV presented in the first cycle after a fabric reset of %0d cycles gave %h",
+                           hold, rdata));
+          if (write)
+            registers.check(IRQ_ENABLE, value);
+        end
+    u_ahb.default_slave = 0;
+    registers.write(IRQ_ENABLE, 32'h0);
+
+    // another subordinate holds HREADY low through the reset and ends its
+    // wait states k cycles after the release
+    note("fabric reset in another subordinate's wait states, then an access");
+    for (int k = 0; k <= 5; k++)
+      for (int hold = 1; hold <= 2; hold++) begin
+        wait_fab(20);
+        u_ahb.other_wait = 100000;
+        u_ahb.foreign_percent = 100;
+        tag = registers.issue(0, SCU_ID, 32'h0);
+        do begin
+          @(negedge fab_clk);
+          #0.1ns;
+        end while (!(u_ahb.address_valid && u_ahb.address_phase.tag < 0));
+        u_ahb.foreign_percent = 0;
+        while (!(u_ahb.data_valid && u_ahb.data_phase.tag < 0))
+          @(negedge fab_clk);
+        @(posedge fab_clk);
+        #0.3ns;
+        fab_rst_n = 1'b0;
+        wait_fab(hold);
+        #0.3ns;
+        fab_rst_n = 1'b1;
+        u_ahb.other_wait = k;
+        registers.wait_result(tag, rdata, error);
+        if (error || rdata !== {16'h5C00, 8'h00, 8'(lanes)})
+          fail($sformatf("read of SCU_ID accepted as another subordinate ended its wait %0d cycles after a fabric reset answered %s %h",
+                         k, error ? "ERROR" : "OKAY", rdata));
+      end
+    u_ahb.other_wait = -1;
+
+    // a read cut by a fabric reset while the core runs on ref_clk, then an
+    // engine START in the first cycle after the release
+    note("fabric reset during a read on ref_clk, then an engine START");
+    registers.write(PLL_CTRL, 32'h1);
+    wait_core_period(ref_period_ns, 5000, "with the PLL held in reset");
+    list_line = 3 * 256 + 200;
+    for (int k = 0; k < 8; k++) begin
+      u_memory.lines[3200 + k] = nop_command();
+      bank_expected[list_line + k] = nop_command();
+    end
+    refill(0, 64'd3200 * 32, list_line, 8);
+    registers.write(engine_register(0, LIST_ADDR), list_line);
+    registers.write(engine_register(0, LIST_LEN), 32'd8);
+    twice = 0;
+    for (int step = 0; step < 20; step++) begin
+      registers.write(engine_register(0, ENGINE_STATUS), 32'hE);
+      wait_fab(80);
+      tag = registers.issue(0, SCU_ID, 32'h0);
+      while (!(u_ahb.data_valid && u_ahb.data_phase.tag == tag))
+        @(negedge fab_clk);
+      #(step * 1ns);
+      fab_rst_n = 1'b0;
+      wait_fab(1);
+      #0.3ns;
+      next_tag = registers.issue(1, engine_register(0, ENGINE_CTRL), 32'h1);
+      fab_rst_n = 1'b1;
+      registers.wait_result(tag, rdata, error);
+      registers.wait_result(next_tag, rdata, error);
+      if (error)
+        fail("engine START presented in the first cycle after a fabric reset answered ERROR");
+      engine_wait(0, status);
+      if (status[3])
+        twice++;
+      if (status !== 32'h0000_0802)
+        fail($sformatf("engine 0 STATUS %h after one START of 8 NOPs across a fabric reset %0d ns into a read, expected 00000802",
+                       status, step));
+    end
+    if (twice > 0)
+      fail($sformatf("%0d of 20 engine STARTs after a fabric reset that cut a read took effect twice", twice));
+    registers.write(engine_register(0, ENGINE_STATUS), 32'hE);
+    registers.write(PLL_CTRL, 32'h0);
+    wait_core_period(4.0 * ref_period_ns / 47, 10000, "after the PLL left reset");
+    registers.check(PLL_STATUS, 32'h3);
+    u_ahb.foreign_percent = 10;
+    u_ahb.gap_percent = 15;
+  endtask
+
   task automatic test_resets();
     int tag;
     logic [31:0] rdata;
@@ -1571,6 +1702,8 @@ module scu_tb;
 
     note("core reset right after a refill");
     core_reset_at_refill_done();
+
+    fabric_reset_first_access();
 
     // everything works again
     start_jobs();
@@ -1648,9 +1781,9 @@ module scu_tb;
     check_core_period(4.0 * ref_period_ns / 36, "PLL_DIV 36");
     registers.check(PLL_DIV, 32'd36);
 
-    // values above 47 and zero are refused
+    // values above the grade's highest divider and zero are refused
     note("refused PLL_DIV values");
-    registers.write(PLL_DIV, 32'd48, 1);
+    registers.write(PLL_DIV, 32'(PLL_DIV_MAX + 1), 1);
     registers.write(PLL_DIV, 32'd0, 1);
     registers.write(PLL_DIV, 32'd255, 1);
     registers.check(PLL_DIV, 32'd36);

@@ -3,6 +3,7 @@
 module scu_tb_ahb_checker (
   input  logic hclk,
   input  logic hresetn,
+  input  logic hready,
   input  logic hreadyout,
   input  logic hresp
 );
@@ -14,6 +15,7 @@ module scu_tb_ahb_checker (
 
   logic previous_readyout = 1'b1;
   logic previous_resp = 1'b0;
+  bit previous_owned = 1;
   bit previous_valid = 0;
   bit armed = 0;
   int errors_seen = 0;
@@ -26,12 +28,14 @@ module scu_tb_ahb_checker (
   endfunction
 
   // ERROR takes two cycles: HREADYOUT low with HRESP high, then both high.
+  // A first cycle that the bus did not wait for (HREADY high from another
+  // subordinate) answered no transfer, so its second cycle is not checked.
   always @(posedge hclk) begin
     if (hresetn === 1'b1) begin
       if (armed) begin
         assert (!$isunknown({hreadyout, hresp}))
           else violation("HREADYOUT or HRESP unknown");
-        if (previous_valid && previous_resp === 1'b1 && previous_readyout === 1'b0)
+        if (previous_valid && previous_owned && previous_resp === 1'b1 && previous_readyout === 1'b0)
           assert (hresp === 1'b1 && hreadyout === 1'b1)
             else violation($sformatf("first ERROR cycle followed by HREADYOUT %b HRESP %b", hreadyout,
                                      hresp));
@@ -42,6 +46,7 @@ module scu_tb_ahb_checker (
         end
       end
       previous_valid <= 1;
+      previous_owned <= hready === hreadyout;
       previous_readyout <= hreadyout;
       previous_resp <= hresp;
     end

@@ -38,10 +38,18 @@ module scu_tb_ahb_manager (
   // of every unselected transfer and then drives HREADY.
   bit other_phase = 0;
   logic other_ready = 1'b1;
-  assign hready = other_phase ? other_ready : hreadyout;
+
+  // Set other_wait to give the second subordinate that many wait states
+  // from now on, and default_slave to let idle cycles address no
+  // subordinate, so that a default subordinate holds HREADY high.
+  int other_wait = -1;
+  bit default_slave = 0;
+  bit default_phase = 0;
+
+  assign hready = other_phase ? other_ready : default_phase ? 1'b1 : hreadyout;
 
   task automatic drive_idle();
-    hsel = 1'(random32());
+    hsel = default_slave ? 1'b0 : 1'(random32());
     htrans = IDLE;
     haddr = 16'(random32());
     hwrite = 1'(random32());
@@ -121,7 +129,14 @@ module scu_tb_ahb_manager (
         address_valid = 1;
       end
       other_phase = data_valid && !data_phase.select && data_phase.trans != IDLE;
-      other_ready = random_percent(60);
+      default_phase = default_slave && !data_valid;
+      if (other_wait < 0)
+        other_ready = random_percent(60);
+      else begin
+        other_ready = other_wait == 0;
+        if (other_wait > 0)
+          other_wait--;
+      end
       if (address_valid) begin
         hsel = address_phase.select;
         htrans = address_phase.trans;

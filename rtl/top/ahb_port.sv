@@ -35,6 +35,7 @@ module ahb_port (
 
   typedef enum logic [2:0] {
     IDLE,
+    HOLD,
     DECODE,
     WAIT_CORE,
     WAIT_PLL,
@@ -53,6 +54,7 @@ module ahb_port (
   logic [2:0]  size_q;
 
   logic        accept;
+  logic        accept_q;
   logic [5:0]  word;
   logic        size_ok;
   logic        core_register;
@@ -76,10 +78,13 @@ module ahb_port (
     end
   end
 
-  // Take an address phase while our last data phase ends
-  assign accept = ahb_hsel & ahb_htrans[1] & ahb_hready & readyout_q;
+  // Take every address phase that the bus takes. On a bus with other
+  // subordinates HREADY is not this port's HREADYOUT, so a high HREADY ends
+  // whichever data phase was open.
+  assign accept = ahb_hsel & ahb_htrans[1] & ahb_hready;
 
   always_ff @(posedge fab_clk) begin
+    accept_q <= accept;
     if (accept) begin
       write_q <= ahb_hwrite;
       addr_q <= ahb_haddr;
@@ -105,12 +110,28 @@ module ahb_port (
   assign bridge_error = (state == WAIT_PLL) ? pll_error : core_error;
   assign bridge_rdata = (state == WAIT_PLL) ? pll_rdata : core_rdata;
 
-  // Sequence the data phase
+  // Sequence the data phase. An address phase taken while the reset
+  // synchronizer still holds the port is held in wait states and run once
+  // the port leaves reset. It is kept over one more reset edge only, the
+  // synchronizer's second, so that an address phase taken deep inside a
+  // reset ends with ERROR like any phase that the reset cut.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      state <= phase_open ? ERROR_FIRST : IDLE;
-      readyout_q <= ~phase_open;
-      resp_q <= phase_open;
+      if (ahb_hready) begin
+        state <= accept ? HOLD : IDLE;
+        readyout_q <= ~accept;
+        resp_q <= 1'b0;
+      end
+      else if ((state == HOLD) & accept_q) begin
+        state <= HOLD;
+        readyout_q <= 1'b0;
+        resp_q <= 1'b0;
+      end
+      else begin
+        state <= phase_open ? ERROR_FIRST : IDLE;
+        readyout_q <= ~phase_open;
+        resp_q <= phase_open;
+      end
     end
     else begin
       unique case (state)
@@ -118,6 +139,9 @@ module ahb_port (
           state <= accept ? DECODE : IDLE;
           readyout_q <= ~accept;
           resp_q <= 1'b0;
+        end
+        HOLD: begin
+          state <= DECODE;
         end
         DECODE: begin
           if (core_start) begin
@@ -141,9 +165,18 @@ module ahb_port (
             readyout_q <= 1'b1;
           end
         end
+        // A high HREADY here shows that the bus does not wait on this port,
+        // so the phase was not its own and the second cycle is left out.
         ERROR_FIRST: begin
-          state <= ERROR_SECOND;
-          readyout_q <= 1'b1;
+          if (ahb_hready) begin
+            state <= accept ? DECODE : IDLE;
+            readyout_q <= ~accept;
+            resp_q <= 1'b0;
+          end
+          else begin
+            state <= ERROR_SECOND;
+            readyout_q <= 1'b1;
+          end
         end
         default: begin
           state <= IDLE;

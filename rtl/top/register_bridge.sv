@@ -46,6 +46,7 @@ module register_bridge #(
   logic                     far_awake_seen;
   logic                     link_up;
   logic                     far_lost;
+  logic                     raise_request;
 
   // far side
   logic                     request_seen;
@@ -86,10 +87,15 @@ module register_bridge #(
   assign link_up = ~clear_request & ~clear_ack_seen & linked_seen & ~ack_seen;
   assign far_lost = ~clear_request & ~clear_ack_seen & ~linked_seen;
 
-  // Hold the access fields without reset, so a reset on one side cannot
-  // change what the other side is still reading.
+  // Load the access fields with the request, once the far side has
+  // finished with any older request, and hold them without reset until the
+  // acknowledge. A fabric reset can then leave a request in the far side's
+  // synchronizer but never change the fields that it reads. The AHB port
+  // keeps the address, and the manager HWDATA, through the wait states.
+  assign raise_request = (fab_state == PENDING) & far_awake_seen & link_up;
+
   always_ff @(posedge fab_clk) begin
-    if (start & (fab_state == IDLE)) begin
+    if (raise_request) begin
       write_q <= write;
       addr_q <= addr;
       wdata_q <= wdata;
@@ -132,7 +138,7 @@ module register_bridge #(
             error_q <= 1'b1;
             fab_state <= IDLE;
           end
-          else if (link_up) begin
+          else if (raise_request) begin
             request <= 1'b1;
             fab_state <= WAIT_ACK;
           end
