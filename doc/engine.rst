@@ -12,7 +12,8 @@ in FP32, and the level writer packs the results back into the banks.
 
 Port, register and command formats, with their bit positions, are given in
 *Interfaces and registers*. This page gives the behaviour behind them, exactly
-enough to predict every bank line and register value at the end of a list. The
+enough to predict every bank line and register value at the end of a list,
+except ``MATCH_SPAN``, which section "Rate" bounds. The
 fiber formats and stream primitives follow the Onyx slides, sections "Sparse
 Tensor Abstraction" and "Primitives".
 
@@ -223,8 +224,8 @@ line at ``out_seg0``). An array with no entries writes no line.
 The banks have no write mask, so every writer writes whole 256-bit lines. The
 entries after the last one in the last line of an array are written as zero. A
 line that no array of the run covers is never written. The arrays and results
-of one ``RUN`` must not overlap each other or a line that a later command of the
-same list reads; the content of an overlapped line is not specified.
+of one ``RUN`` must not overlap each other, because the content of a line that
+two of them cover is not specified.
 ``OUT_COUNT`` gives the result lines in bits 15:0 and *n* in bits 31:16.
 
 Command lists
@@ -263,21 +264,30 @@ Rate
 ----
 
 While a command's data is resident, an engine makes one co-iteration step per
-cycle. With every coordinate matching, that is one matched coordinate and one
-multiply-accumulate per lane in every cycle. A stop costs no cycle, so there is
-no lost cycle at a fiber boundary, and the outer level runs ahead of the inner
-one.
+cycle within an inner fiber. With every coordinate matching, that is one matched
+coordinate and one multiply-accumulate per lane in every cycle.
 
 ``MATCH_SPAN`` counts the cycles from the first matched coordinate of a ``RUN``
 to its last, both included, taken where the co-iteration unit issues them, so
 that a buffer further down cannot hide a lost step. An ideal engine, which makes
 exactly one step per cycle and loses no cycle at a fiber boundary, has a span
 equal to the number of inner steps from the first match to the last, both
-included. This is
-``IDEAL_SPAN`` in the test cases. The requirement is 990 permille (1000 ×
-``MATCHES`` / ``MATCH_SPAN``) inside one resident reduce ``RUN`` whose inner
-fibers have 16 or more matched coordinates each and in which every coordinate
-matches. A case then allows
+included. This is ``IDEAL_SPAN`` in the test cases.
+
+With every coordinate matching, a fiber boundary costs no cycle, and
+``MATCH_SPAN`` equals ``IDEAL_SPAN``, when every inner fiber of the ``RUN`` has
+5 or more coordinates, or 8 or more with ``repeat`` = 1 or 2. The repeated root
+fiber is read again for every outer result, and where its two segment entries
+lie in different 64-bit words, these reads compete with its coordinate reads
+for the SRAM port. Shorter fibers can lose cycles at their boundaries,
+depending on where their entries lie in the words. These lengths were found by
+simulating the RTL over every segment and coordinate alignment of both inner
+scanners. In any other ``RUN``, ``MATCH_SPAN`` is at least ``IDEAL_SPAN`` and
+is not further specified.
+
+The requirement is 990 permille (1000 × ``MATCHES`` / ``MATCH_SPAN``) inside
+one resident reduce ``RUN`` whose inner fibers have 16 or more matched
+coordinates each and in which every coordinate matches. A case then allows
 
    ``SPAN_SLACK`` = floor(1000 × ``MATCHES`` / 990) − ``IDEAL_SPAN``
 
