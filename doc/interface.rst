@@ -36,7 +36,8 @@ Port                    Dir   Width  Function
 ``test_mode``           in    1      test mode, 0 in functional operation
 ``scan_en``             in    1      scan shift enable
 ``scan_in``             in    8      scan chain inputs
-``scan_out``            out   8      scan chain outputs (stitched in layout)
+``scan_out``            out   8      scan chain outputs, zero in the RTL (stitched
+                                     in layout)
 ======================  ====  =====  ==================================================
 
 Register requests
@@ -88,7 +89,8 @@ Offset   Name              Access  Fields
 0x10     ``LIST_LEN``      RW      [7:0] number of commands
 0x14     ``MATCHES``       RO      matched inner coordinates in the last ``RUN``
 0x18     ``MATCH_SPAN``    RO      cycles from the first inner match to the last,
-                                   both counted, in the last ``RUN``
+                                   both counted, in the last ``RUN``; 0 when the
+                                   ``RUN`` has no match
 0x1C     ``OUT_COUNT``     RO      [15:0] result lines written in the last ``RUN``;
                                    [31:16] outer coordinates written in the last ``RUN``
 0x20     ``READ_LATENCY``  RO      [7:0] cycles from the edge that launched the last
@@ -292,21 +294,23 @@ Port                     Dir   Width  Clock        Function
 ``test_mode``            in    1                   0 in functional operation
 ``scan_en``              in    1
 ``scan_in``              in    12
-``scan_out``             out   12
+``scan_out``             out   12                  zero in the RTL
 =======================  ====  =====  ===========  ================================
 
 Scan chain *i* (0 to 7) enters at ``scan_in[i]``, passes ``u_engine_0`` to
 ``u_engine_3`` in that order (``scan_in[i]`` and ``scan_out[i]`` of each) and
-leaves at ``scan_out[i]``. Chains 8 to 11 are stitched in layout; in the RTL
-``scan_out[11:8]`` are zero.
+leaves at ``scan_out[i]``. Chains 8 to 11 hold the top's own flops. Every chain
+is stitched in layout, the engines' chains included, so every bit of
+``scan_out`` is zero in the RTL.
 
 Register map
 ~~~~~~~~~~~~
 
 ``ahb_haddr`` is a byte address; only word transfers (``ahb_hsize`` = 2) with
-bits 1:0 zero are accepted. Any other transfer, an address outside the map, a
-core register while the core domain is in reset, a write of a refused value
-and a PLL register while the reference domain is in reset are answered with a
+bits 1:0 zero are accepted. Any other transfer, an address that the map does
+not list (0x000C, 0x0028 to 0x00FC, 0x010C to 0x0FFC and 0x1400 up), a core
+register while the core domain is in reset, a write of a refused value and a
+PLL register while the reference domain is in reset are answered with a
 two-cycle ERROR and have no effect.
 
 =================  ===================  =======  ==========================================
@@ -319,22 +323,35 @@ Address            Name                 Domain   Fields
 0x0010             ``REFILL_ADDR_LO``   core     RW, [31:5] AXI address bits 31:5
 0x0014             ``REFILL_ADDR_HI``   core     RW, [15:0] AXI address bits 47:32
 0x0018             ``REFILL_BANK``      core     RW, [9:0] first bank line
-0x001C             ``REFILL_COUNT``     core     RW, [8:0] lines; 0 copies nothing,
-                                                 257 to 511 wrap within the bank
+0x001C             ``REFILL_COUNT``     core     RW, [8:0] lines; 0 copies nothing
+                                                 and sets ``DONE`` at once, 257 to
+                                                 511 wrap within the bank
 0x0020             ``REFILL_CTRL``      core     WO, [0] ``START``, [1] ``DIR``
                                                  (0 AXI to banks, 1 banks to AXI)
 0x0024             ``REFILL_STATUS``    core     RO, [0] ``BUSY``, [1] ``DONE``,
                                                  [2] ``ERROR``, [5:4] first error
-                                                 response; 1 and 2 cleared by ``START``
+                                                 response; 1, 2 and 5:4 cleared by
+                                                 ``START``
 0x0100             ``PLL_DIV``          ref      RW, [7:0] ``DIV``, reset 47;
                                                  values 1 to 47 accepted,
-                                                 1 to 52 in the 1.3 GHz grade
-0x0104             ``PLL_CTRL``         ref      RW, [0] hold the PLL in reset
+                                                 1 to 52 in the 1.3 GHz grade;
+                                                 bits 31:8 of a write are ignored;
+                                                 every accepted write runs the
+                                                 planned change, also one of the
+                                                 value already held
+0x0104             ``PLL_CTRL``         ref      RW, [0] hold the PLL in reset;
+                                                 every write runs the planned
+                                                 change
 0x0108             ``PLL_STATUS``       ref      RO/W1C, [0] ``LOCK``,
                                                  [1] core on ``CLKOUT``, [2] a planned
                                                  change pending or in progress (not a
-                                                 recovery from lost lock), [3] lock
-                                                 lost, sticky
+                                                 recovery from lost lock), 0 while
+                                                 ``PLL_CTRL`` holds the PLL in reset,
+                                                 [3] lock lost, sticky, set only
+                                                 when ``LOCK`` falls outside a
+                                                 planned change, between its
+                                                 64-cycle wait and the next change
+                                                 of ``DIV`` or ``RESET``
 0x1000 + 0x100 n   engine *n* window    core     engine *n* register at offset
                                                  ``ahb_haddr[7:0]``
 =================  ===================  =======  ==========================================
@@ -353,13 +370,14 @@ Refill
 ~~~~~~
 
 ``START`` copies ``REFILL_COUNT`` lines between the AXI address and the bank
-line, one 32-byte beat per line, in INCR bursts of at most 16 beats that never
-cross a 512-byte boundary, ID 0. Bank lines wrap within the bank. A response
-other than OKAY, or with an ID other than 0, sets ``ERROR`` and records the
-first such response (its RRESP or BRESP, which is OKAY for a wrong ID alone);
-a read beat with an error response or a wrong ID is not written to the bank. ``DONE`` is set once every burst has completed and every line read from
-AXI has been accepted by its bank. ``START`` while ``BUSY``
-is ignored.
+line, one 32-byte beat per line, in INCR bursts with ID 0. Each burst is as
+long as 16 beats, the next 512-byte boundary and the lines left allow. Bank
+lines wrap within the bank. A response other than OKAY, or with an ID other
+than 0, sets ``ERROR`` and records the first such response (its RRESP or BRESP,
+which is OKAY for a wrong ID alone); a read beat with an error response or a
+wrong ID is not written to the bank. ``DONE`` is set once every burst has
+completed and every line read from AXI has been accepted by its bank. ``START``
+while ``BUSY`` is ignored.
 
 The refill moves one line per cycle on R (reads) or W (writes) while the
 subordinate keeps ``axi_rvalid`` or ``axi_wready`` high, the bank accepts
@@ -440,11 +458,15 @@ and software must not depend on it.
    * - An AHB transfer whose data phase meets a fabric reset
      - ``ahb_hreadyout`` stays low during the reset, and the transfer ends with
        a two-cycle ERROR after it. A read has no effect. A write that had
-       already crossed to the core before the reset may have taken effect, so
-       software reads the register back after an ERROR. The port does not know
-       whether a data phase was open when ``ahb_hready`` was low during the
-       reset, and then ends the reset with a two-cycle ERROR even when none
-       was; a manager with no transfer open ignores it.
+       already crossed to the core or reference domain before the reset may
+       have taken effect, so software reads the register back after an ERROR.
+       ``CTRL`` and ``REFILL_CTRL`` read as zero, so before a ``START``
+       software clears the engine's ``DONE``, or the refill's done bit of
+       ``IRQ_STATUS``, and after an ERROR reads ``BUSY`` and that bit. The
+       ``START`` took effect if either is set. The port does not know whether
+       a data phase was open when ``ahb_hready`` was low during the reset, and
+       then ends the reset with an ERROR even when none was, which a manager
+       with no transfer open ignores.
    * - An AHB access in the first cycle after ``fab_rst_n`` rises
      - Accepted; it may take wait states until the bridge's reset handshake
        has finished, then completes normally.
