@@ -354,8 +354,10 @@ Modes
      - 1
      - free
      - ``u_core_clock_mux`` selects ``ref_clk`` for the core tree, the reset
-       synchronizers are bypassed, and ``scan_en`` = 1 shifts. All clocks run
-       at 100 MHz with the PLL bypassed. Both shift and capture cycles are
+       synchronizers are bypassed, and ``scan_en`` = 1 shifts. The bypass
+       does not reach ``axi_aresetn``, which still falls with ``core_rst_n``
+       and rises at the second core clock edge after it. All clocks run at
+       100 MHz with the PLL bypassed. Both shift and capture cycles are
        timed.
 
 In ``func`` the constraints put both branches of the switch on its output as
@@ -412,10 +414,12 @@ cycle while that engine is still in reset.
      - The AHB port and the fabric side of both bridges are reset.
        ``ahb_hreadyout`` is held low from the first moment of the reset. A
        transfer whose data phase was open when the reset came ends with a
-       two-cycle ERROR after the reset and has no effect, because the flag that
-       marks an open data phase has no reset. The ring stations have no reset
-       and pass the neighbour's traffic unchanged, two ``fab_clk`` cycles late.
-       The core and reference domains are not affected.
+       two-cycle ERROR after the reset, because the flag that marks an open
+       data phase has no reset. A read has no effect, but a write that had
+       already crossed to the core or reference domain may have taken effect.
+       The ring stations have no reset and pass the neighbour's traffic
+       unchanged, two ``fab_clk`` cycles late. The core and reference domains
+       are not affected.
 
 No port accepts a transfer while the logic behind it is in reset. The AHB port
 holds ``ahb_hreadyout`` low through a fabric reset and answers ERROR for a
