@@ -428,6 +428,10 @@ empty_roots         ``RUN`` commands with an empty A or B root fiber, each
                     followed by one with full roots
 fp_pair_sums        infinities and NaN reaching each partial sum and the
                     combining adders in every lane
+unaligned_root_b    ``repeat`` = 1 over 32 outer coordinates, B's root of 18
+                    entries starting at an entry of 3 modulo 4, every
+                    coordinate matching, rate judged
+unaligned_root_a    the same with ``repeat`` = 2 and union
 ==================  ============================================================
 
 Top cases
