@@ -466,7 +466,10 @@ and software must not depend on it.
        ``START`` took effect if either is set. The port does not know whether
        a data phase was open when ``ahb_hready`` was low during the reset, and
        then ends the reset with an ERROR even when none was, which a manager
-       with no transfer open ignores.
+       with no transfer open ignores. When ``ahb_hready`` is high in the
+       ERROR's first cycle, the bus is not waiting on the port, so the second
+       cycle is left out and an address phase taken at that edge runs
+       normally.
    * - An AHB access in the first cycle after ``fab_rst_n`` rises
      - Accepted; it may take wait states until the bridge's reset handshake
        has finished, then completes normally.
