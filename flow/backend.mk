@@ -120,6 +120,10 @@ $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb
 TOP_ECO = $(TOP)/results/asap7/scu/eco
 TOP_ECO_REPORTS = $(TOP)/reports/asap7/scu/eco
 TOP_HOLD_MARGIN_PS = 6
+# A pin that misses by more than one delay cell gets a chain, a cell for each
+# 10 ps short: the reference reset was 21.6 ps short of removal at its
+# synchronizer in shift mode at FF, where one BUFx2 gives about 20 ps.
+TOP_DELAY_STEP_PS = 10
 TOP_CLOCK_DELAY_PINS = scan_lockup_9_ref_clk/CLK
 # Clock slew bound of the leaf report (make clock-slew-top): sign-off's
 # extraction read 64.6 ps against its limit of 60 where the flow's read 60.2,
@@ -130,7 +134,7 @@ $(TOP_ECO)/6_1_fill.odb: $(TOP_RESULTS)/6_final.odb flow/scripts/top_eco.tcl flo
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_ECO)/6_1_fill.sdc
 	ECO_DB=$< ECO_SPEF=$(TOP_RESULTS)/6_final.spef ECO_SDC=$(SCU_ROOT)/constraints/scu_shift.sdc ECO_OUT=$@ \
 	ECO_LIBS="$(subst $(ENGINE_VIEWS)/,$(ENGINE_SHIFT_VIEWS)/,$(call orfs_var,scu,BC_LIB_FILES))" \
-	ECO_FILL_CELLS="$(call orfs_var,scu,FILL_CELLS)" ECO_DELAY_CELL=BUFx2_ASAP7_75t_R \
+	ECO_FILL_CELLS="$(call orfs_var,scu,FILL_CELLS)" ECO_DELAY_CELL=BUFx2_ASAP7_75t_R ECO_DELAY_STEP_PS=$(TOP_DELAY_STEP_PS) \
 	ECO_CLOCK_DELAY_PINS="$(TOP_CLOCK_DELAY_PINS)" ECO_CLOCK_DELAY_CELL=BUFx4f_ASAP7_75t_L \
 	ECO_PORT_BUFFER=BUFx2_ASAP7_75t_R ECO_CONSTANT_PORTS=test_mode \
 	ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN_PS) ECO_REPORTS=$(TOP_ECO_REPORTS) PLATFORM_DIR=$(ASAP7) \

@@ -202,9 +202,7 @@ $(TOP_FAST_RESULTS)/6_final.odb: $(TOP_FAST_RESULTS)/5_route.odb $(ENGINE_FAST)/
 # the port ECO of the 1.175 GHz top, with the same settings and the fill
 # cells of every flavour, since the filler's implant must match its
 # neighbours'
-# The grade's layout run left the reference reset 27 ps short of hold at its
-# synchronizer in shift mode at FF, where one delay cell gives about 10 ps.
-TOP_FAST_DELAY_STEP_PS = 10
+TOP_FAST_DELAY_STEP_PS = $(TOP_DELAY_STEP_PS)
 FAST_FILL_CELLS = $(shell $(call orfs,scu) ASAP7_USE_VT="$(FAST_VT)" print-FILL_CELLS 2>/dev/null | sed 's/^[A-Z_]*: //')
 $(TOP_FAST_ECO_RESULTS)/6_1_fill.odb: $(TOP_FAST_RESULTS)/6_final.odb $(TOP_FAST_ECO_STAMP) $(ENGINE_FAST_SHIFT_VIEWS)/scu_engine_ss.lib
 	@mkdir -p $(TOP_FAST_ECO_RESULTS) $(TOP)/reports/asap7/scu/$(FAST_GRADE)_eco
