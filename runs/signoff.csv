@@ -37,31 +37,31 @@ scu_engine,bench_match_rate_permille,1000
 scu_engine,bench_read_latency_cycles,5
 scu_engine,bench_workload_end_ns,1905
 scu_engine,bench_workload_start_ns,246
-scu_engine,cell_area_um2,10797.4
+scu_engine,cell_area_um2,10837.5
 scu_engine,core_area_um2,25962.6
 scu_engine,die_area_um2,26780
 scu_engine,excepted_endpoints,0
 scu_engine,exceptions,3
-scu_engine,hold_slack_ns,0.00064
+scu_engine,hold_slack_ns,0.007182
 scu_engine,period_ns,0.851
-scu_engine,power_mw,65.3073
-scu_engine,setup_slack_ns,0.027822
-scu_engine,synth_cells,71166
+scu_engine,power_mw,65.2469
+scu_engine,setup_slack_ns,0.025075
+scu_engine,synth_cells,71273
 scu_engine,timed_endpoints,66304
-scu_engine,wire_length_um,393006
+scu_engine,wire_length_um,394065
 scu_engine_1300,bench_match_rate_permille,1000
 scu_engine_1300,bench_read_latency_cycles,5
 scu_engine_1300,bench_workload_end_ns,1722
 scu_engine_1300,bench_workload_start_ns,222
-scu_engine_1300,cell_area_um2,10797.4
+scu_engine_1300,cell_area_um2,10837.5
 scu_engine_1300,core_area_um2,25962.6
 scu_engine_1300,die_area_um2,26780
 scu_engine_1300,excepted_endpoints,0
 scu_engine_1300,exceptions,3
-scu_engine_1300,hold_slack_ns,0.00064
+scu_engine_1300,hold_slack_ns,0.006462
 scu_engine_1300,period_ns,0.769
-scu_engine_1300,power_mw,70.5401
-scu_engine_1300,setup_slack_ns,0.0153
-scu_engine_1300,synth_cells,71166
+scu_engine_1300,power_mw,70.4735
+scu_engine_1300,setup_slack_ns,0.015373
+scu_engine_1300,synth_cells,71273
 scu_engine_1300,timed_endpoints,66304
-scu_engine_1300,wire_length_um,393006
+scu_engine_1300,wire_length_um,394065
