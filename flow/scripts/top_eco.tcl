@@ -97,6 +97,14 @@ foreach item $short {
     set db_pin [sta::sta_to_db_pin $pin]
     lappend touched [[$db_pin getNet] getName]
     lassign [[$db_pin getInst] getLocation] x y
+
+    # put the cells for a macro's pin beside the pin's present driver, so
+    # that the wire into the macro keeps its path through the PLL's pin
+    # corridor; the macro's own origin can lie inside its keep-out
+    set driver [[$db_pin getNet] getFirstOutput]
+    if {[[[$db_pin getInst] getMaster] isBlock] && $driver ne "NULL"} {
+        lassign [[$driver getInst] getLocation] x y
+    }
     set cells [expr {max(1, int(ceil(($margin - [lindex $item 1]) / $step)))}]
     for {set link 0} {$link < $cells} {incr link} {
         set suffix [expr {$link == 0 ? "" : "_$link"}]
