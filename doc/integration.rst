@@ -13,11 +13,15 @@ budgets in *Specification*.
 
 The block comes in two speed grades, 1.175 GHz and 1.3 GHz, which differ
 only in the core clock (*Specification*, section "Speed grades"). These notes
-describe release 1.1, which holds both. The 1.175 GHz grade is the layout of
-release 1.0 (commit aac133a), byte for byte, and is signed off at both levels.
-Unless a section names the 1.3 GHz grade, its figures are those of the
-1.175 GHz grade. The figures below name the run that made each of them, and
-the runs are recorded in ``runs/``.
+describe release 1.2, which holds both. Unless a section names the 1.3 GHz
+grade, its figures are those of the 1.175 GHz grade. The figures below name
+the run that made each of them, and the runs are recorded in ``runs/``.
+Figures that name runs of release 1.2 (engine-signoff-5,
+engine-1300-signoff-3, release-1.2-1175, release-1.2-1300 and the hand-off
+runs handoff-5 and handoff-1300-2) were measured on its layouts. Figures
+that name earlier runs (handoff-3, handoff-4, flat-5) were measured on the
+layout of release 1.0, which has the same floorplan, pins, budgets and
+constraints, and were not measured again.
 
 Speed grades
 ------------
@@ -40,44 +44,44 @@ pins and bumps, so either abstract fits the same place on the die.
      - 769 ps, ``DIV`` = 52 (reset 47)
      - *Specification*
    * - setup and hold at sign-off, engine
-     - +27.8 ps, +0.64 ps
-     - +15.3 ps, +0.64 ps
-     - engine-signoff-4, engine-1300-signoff-2
+     - +25.1 ps, +7.2 ps
+     - +15.4 ps, +6.5 ps
+     - engine-signoff-5, engine-1300-signoff-3
    * - setup and hold at sign-off, top
-     - +44.2 ps, +0.49 ps
-     - +25.5 ps, +1.95 ps
-     - top-signoff-4, top-1300-signoff-2
+     - +35.1 ps, +0.06 ps
+     - +31.9 ps, +1.26 ps
+     - release-1.2-1175, release-1.2-1300
    * - flat setup at SS and hold at FF
-     - +26.1 ps, +0.29 ps
-     - +14.2 ps, +1.96 ps
-     - flat-4, flat-1300-1
+     - +26.38 ps, +0.03 ps
+     - +14.95 ps, +1.23 ps
+     - release-1.2-1175, release-1.2-1300
    * - clock insertion and skew from ``CLKOUT``, SS
-     - 510.7 ps, 95.4 ps
-     - 522.5 ps, 93.8 ps
-     - flat-4, flat-1300-1
+     - 527.6 ps, 92.3 ps
+     - 499.6 ps, 96.2 ps
+     - release-1.2-1175, release-1.2-1300
    * - workload power at TT, engine
-     - 65.3 mW
+     - 65.2 mW
      - 70.5 mW
-     - engine-signoff-4, engine-1300-signoff-2
+     - engine-signoff-5, engine-1300-signoff-3
    * - workload power at TT, top with four engines
-     - 327.4 mW
-     - 348.6 mW (estimate, see below)
-     - top-signoff-4, top-1300-signoff-2
+     - 327.3 mW
+     - 348.7 mW (estimate, see below)
+     - release-1.2-1175, release-1.2-1300
    * - static IR drop, engine (limit 0.8%)
-     - 0.615%
-     - 0.681%
-     - engine-ir-feeds, engine-1300-signoff-2
+     - 0.466%
+     - 0.516%
+     - engine-signoff-5, engine-1300-signoff-3
    * - static IR drop, top (limit 2.2%)
-     - 1.768%
+     - 1.622%
      - 1.536% (estimate, see below)
-     - top-signoff-4, top-1300-signoff-2
+     - release-1.2-1175, release-1.2-1300
    * - PLL pin drop, VDD and VSS (limit 6.3 mV)
      - 3.52 mV, 0.59 mV
      - 3.52 mV, 0.59 mV
      - check-pll-top on both runs
    * - SLVT share, engine and top (limit 32%)
      - 0%, 0%
-     - 9.02%, 2.43%
+     - 7.82%, 3.43%
      - ``make grade-checks``
 
 The top's bench runs the core at the PLL's reset divider, 47, and cannot run
@@ -96,14 +100,12 @@ Hand-over
 
 You build the views with ``make handoff``. It reads the final databases of
 both levels, after their ECO stage, and writes everything into
-``build/handoff/`` in under a minute (11 s in run handoff-3). No layout stage
-runs again if the databases are up to date.
-
-Every figure below is from the final layout, that of the sign-off run
-signoff-clean-1 (commit 64a098c). The timing figures at the pins come from
-handoff-3, which compared the top's Liberty with flat timing of that layout,
-and from flat-5, flat timing on the sign-off runs' extraction
-(runs/handoff-views.rst).
+``build/handoff/``. No layout stage runs again if the databases are up to
+date. The views of release 1.2 were built by runs handoff-5 and
+handoff-1300-2 on the layouts of release-1.2-1175 and release-1.2-1300, and
+``make handoff-compare`` compared each top's Liberty with flat timing of the
+same layout (runs/handoff-views.rst). The other timing figures at the pins
+name their runs.
 
 .. list-table::
    :header-rows: 1
@@ -152,23 +154,16 @@ Using the timing model
 Time the block with propagated clocks and with the 5% OCV derate on cell
 delays that its constraints use. The model's delay arcs are written without
 the derate and its setup and hold arcs with it, so the derate must be yours.
-With it, the model agrees with flat timing of the same layout within 0.8 ps at
-every AHB and ring port at SS and FF, except the hold of ``ahb_hready``, for
-which the model asks up to 5.8 ps more (handoff-3, runs/handoff-views.rst).
-Without it, the clock-to-output arcs come out about 5% short.
+With it, the model agrees with flat timing of the same layout within 0.9 ps at
+every AHB and ring port at SS and FF (handoff-5 and handoff-1300-2,
+runs/handoff-views.rst). Without it, the clock-to-output arcs come out about
+5% short.
 
-The extra hold at ``ahb_hready`` (5.8 ps at SS, 3.0 ps at FF) is pessimism
-of the model. Behind the port, two inputs of one AO32 gate
-(``u_ahb_port._419_``, B1 and A3) are fed from ``ahb_hready`` by different
-nets, and the model writer treats them as switching together, which speeds
-up the gate's early delay. In the layout their edges are about 37 ps apart
-and opposite in direction, and flat timing uses the single-input delay, which
-is right. Over every clock and data slew point of the view's table the model
-asks 5.75 to 5.76 ps more at SS (rise) and 2.52 to 2.96 ps more at FF, and
-never less, so you can use the view as delivered. Writing the view without
-that treatment would make it optimistic at ``ahb_hwdata`` by up to 15 ps of
-hold, where two gate inputs really are driven by one net, so the view is kept
-(run handoff-4).
+The model writer treats two inputs of one gate that a port feeds through
+different nets as switching together, which makes the model's hold at such a
+port pessimistic; on release 1.0's layout that gave 5.8 ps of extra hold at
+``ahb_hready`` (run handoff-4). No AHB or ring port of release 1.2 shows it,
+so you can use the views as delivered.
 
 The model cannot time the AXI port. The core clock is created inside the
 block on the PLL's ``CLKOUT``, and ``axi_aclk`` is a clock generated on an
@@ -314,7 +309,7 @@ the top's sign-off run. The VDD bump at (69, 123) and the VSS bump at
 (94, 148) stand over the PLL, each over a bar of its rail, and each bar
 reaches the M9 strap under its bump through one stack (V7 to the PLL grid's
 M8, V8 to M9). The measured drop is 3.52 mV (0.56% of 0.63 V) on VDD and
-0.59 mV on VSS (top-signoff-4, commit a46c606). The bump pattern is given in
+0.59 mV on VSS (release-1.2-1175 and release-1.2-1300). The bump pattern is given in
 `Bumps and supply`_.
 
 Interface timing
@@ -351,7 +346,8 @@ extraction (flat-5), at SS for setup and insertion and at FF for hold.
      - ``REFCLK`` x ``DIV`` / 4: 1.175 GHz at the reset value ``DIV`` = 47,
        and 1.3 GHz at ``DIV`` = 52 in the 1.3 GHz grade; ``core_clk`` is
        created on this pin
-     - 415.3 to 510.7 ps of insertion at every core sink, 95.4 ps of skew
+     - 435.3 to 527.6 ps of insertion at every core sink, 92.3 ps of skew
+       (release-1.2-1175)
 
 ``LOCK`` is read only in the reference domain. ``pll_control`` takes it as
 stable once the synchronized value has stayed high for 64 reference cycles
@@ -433,7 +429,7 @@ for ``fab_clk`` and 482.4 to 569.5 ps for ``ref_clk`` at SS, and 153.8 to
      - 2,500 ps
 
 Inputs are driven by a BUFx2_ASAP7_75t_R and outputs load 4 fF in the
-constraints. At the pins the block needs the figures below (handoff-3, flat
+constraints. At the pins the block needs the figures below (handoff-5, flat
 timing and the model alike, with the derate). Setup and hold are those of the
 worst port, from the clock's edge at its pin, and clock-to-output is the
 latest and earliest over the group, taken from whichever side gives the wider
@@ -449,28 +445,28 @@ range.
      - FF
    * - AHB inputs
      - setup, hold
-     - 80.7 ps, 204.3 ps
-     - 7.3 ps, 137.3 ps
+     - 66.6 ps, 195.9 ps
+     - 3.2 ps, 134.9 ps
    * - AHB outputs
      - clock-to-output
-     - 373.6 to 478.4 ps
-     - 218.6 to 271.4 ps
+     - 374.7 to 495.9 ps
+     - 218.2 to 275.8 ps
    * - ring inputs
      - setup, hold
-     - -92.3 ps, 227.9 ps
-     - -80.8 ps, 150.0 ps
+     - -81.8 ps, 230.0 ps
+     - -72.6 ps, 146.7 ps
    * - ring outputs
      - clock-to-output
-     - 384.7 to 568.9 ps
-     - 229.9 to 312.0 ps
+     - 385.6 to 572.2 ps
+     - 228.8 to 315.5 ps
    * - AXI inputs, flat only
      - setup, hold at ``axi_aclk``
-     - 324.4 ps, -50.6 ps
-     - 188.5 ps, -40.0 ps
+     - 337.2 ps, -66.4 ps
+     - 195.3 ps, -38.7 ps
    * - AXI outputs, flat only
      - clock-to-output at ``axi_aclk``
-     - 82.0 to 435.1 ps
-     - 37.2 to 234.0 ps
+     - 85.6 to 390.3 ps
+     - 40.3 to 240.6 ps
 
 Note that the ring's hold at the west edge rests on the assumed driver. With
 an ideal driver, 154 inputs of the first ring station miss hold at FF by up
@@ -529,11 +525,10 @@ and 250 ps in the engine in. Registered ports leave 300 ps outside for the
 top register's clock-to-output and about 150 um of buffered wire, and the
 write data 100 ps more for the grant's multiplexer. ``csr_ready`` follows
 ``rst_n`` combinationally, so that path has 226 ps inside the engine. The
-engine meets these budgets at sign-off (+27.8 ps setup, +0.6 ps hold,
-engine-signoff-4). Flat timing of both levels, which times every path across
-the engines' ports, passes with +26.1 ps of setup at SS and +0.29 ps of hold
-at FF on the sign-off runs' extraction (flat-4, on engine-signoff-4 and
-top-signoff-4).
+engine meets these budgets at sign-off (+25.1 ps setup, +7.2 ps hold,
+engine-signoff-5). Flat timing of both levels, which times every path across
+the engines' ports, passes with +26.38 ps of setup at SS and +0.03 ps of hold
+at FF on the sign-off runs' extraction (release-1.2-1175).
 
 IR drop
 ~~~~~~~
@@ -555,28 +550,28 @@ their own limit of 1%.
      - Run
    * - inside an engine, VDD and VSS
      - 0.8%
-     - 0.615% and 0.572%
-     - engine-ir-feeds
+     - 0.433% and 0.466%
+     - engine-signoff-5
    * - top, VDD and VSS
      - 2.2%
-     - 1.768% and 1.711%
-     - top-signoff-4
+     - 1.622% and 1.371%
+     - release-1.2-1175
    * - engines at the top, worst of the four
      - 2.2%
-     - 9.94 mV and 9.49 mV
-     - top-signoff-4
+     - 9.95 mV and 9.49 mV
+     - release-1.2-1175
    * - PLL pins, VDD and VSS
      - 1% (6.3 mV)
      - 3.52 mV and 0.59 mV
-     - top-signoff-4
+     - release-1.2-1175
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 From ``CLKOUT`` to every flop, latch and macro clock pin of both levels,
 insertion must stay under 650 ps and skew under 120 ps. Flat timing of both
-levels counts 59,253 such pins, the 32 macros among them (flat-5, sign-off
-extraction, with the 5% derate). It leaves out the two flops of the clock
+levels counts 59,253 such pins, the 32 macros among them (release-1.2-1175,
+sign-off extraction, with the 5% derate). It leaves out the two flops of the clock
 switch's own enable synchronizer, which run on ``CLKOUT`` ahead of the
 switch. ``make clock-sink-groups`` prints the table from the last flat run.
 
@@ -590,26 +585,26 @@ switch. ``make clock-sink-groups`` prints the table from the last flat run.
      - FF, earliest to latest
    * - top registers and latches
      - 7,657
-     - 415.3 to 506.3 ps
-     - 258.4 to 314.7 ps
+     - 439.0 to 527.6 ps
+     - 263.4 to 319.4 ps
    * - banks
      - 4
-     - 427.5 to 497.5 ps
-     - 263.2 to 309.1 ps
+     - 448.0 to 516.1 ps
+     - 268.1 to 311.8 ps
    * - engine registers
      - 51,564
-     - 418.7 to 510.7 ps
-     - 261.7 to 323.5 ps
+     - 435.3 to 525.6 ps
+     - 264.1 to 324.0 ps
    * - engine SRAMs
      - 28
-     - 432.8 to 506.2 ps
-     - 272.2 to 320.5 ps
+     - 447.7 to 524.4 ps
+     - 275.4 to 323.5 ps
    * - all, against 650 ps and 120 ps
      - 59,253
-     - 510.7 ps, skew 95.4 ps
-     - 323.5 ps, skew 65.1 ps
+     - 527.6 ps, skew 92.3 ps
+     - 324.0 ps, skew 60.6 ps
 
 Inside an engine the tree takes 227.4 to 287.7 ps from its ``clk`` port at SS
-(137.9 to 178.4 ps at FF), measured on the engine alone with its own
-constraints. The earliest sink is the lock-up latch of scan chain 8 and the
-latest a register of ``u_engine_1``.
+(137.9 to 178.4 ps at FF), measured on release 1.0's engine alone with its own
+constraints. The earliest sink is a register of ``u_engine_1`` and the latest
+a request register of the crossbar (``u_bank_crossbar.request_wdata[146]``).

@@ -1,6 +1,39 @@
 Hand-off views and the top's Liberty against flat timing
 =========================================================
 
+Release 1.2
+-----------
+
+Runs handoff-5 and handoff-1300-2 ran ``make handoff`` and ``make
+handoff-compare`` in the clean clones of the release runs release-1.2-1175
+and release-1.2-1300 (commit c075962), on 4 threads, after their ``make
+signoff``. No layout stage ran again. Each wrote the 28 files and the
+manifest; the manifests name commit c075962+, since ``--record`` had
+rewritten runs/signoff.csv in the clones.
+
+Every AHB and ring transition was timed on both sides (110 AHB inputs, 68
+AHB outputs, 1,056 ring inputs and 1,056 ring outputs), with the 5% derate in
+the model's session. The largest difference, model minus flat, was 0.9 ps in
+both grades, and the hold of ``ahb_hready`` no longer differs, since the AHB
+port's logic behind it changed with the repair:
+
+======  ========  ===============  ============  ==========  ============  ==========
+Corner  Ports     Figure           1.175, ps     difference  1.3, ps       difference
+======  ========  ===============  ============  ==========  ============  ==========
+SS      AHB in    setup, hold      66.6, 195.9   +0.2, +0.0  52.7, 221.2   +0.2, +0.0
+SS      AHB out   clock-to-output  374.7-495.9   -0.4, +0.6  379.4-489.9   -0.4, +0.4
+SS      ring in   setup, hold      -81.8, 230.0  +0.0, -0.0  -89.6, 234.7  +0.0, +0.0
+SS      ring out  clock-to-output  385.6-572.2   -0.9, +0.7  397.0-566.7   -0.9, -0.6
+FF      AHB in    setup, hold      3.2, 134.9    +0.1, +0.0  0.4, 136.8    +0.1, +0.0
+FF      AHB out   clock-to-output  218.2-275.8   -0.2, +0.4  212.8-268.8   -0.2, +0.4
+FF      ring in   setup, hold      -72.6, 146.7  +0.0, +0.0  -77.2, 149.6  +0.0, +0.0
+FF      ring out  clock-to-output  228.8-315.5   -0.3, +0.4  235.7-310.6   -0.3, +0.4
+======  ========  ===============  ============  ==========  ============  ==========
+
+The AXI ports again cannot be compared (model against ``ref_clk``, flat
+timing against ``axi_aclk``). The rest of this record is of release
+1.0's layout.
+
 Run handoff-1 wrote the hand-off views of both levels and the PLL with
 ``make handoff`` and compared the top's Liberty with flat timing of the same
 layout. The final databases are those of the layout built from commit

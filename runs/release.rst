@@ -1,6 +1,15 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit c075962. It repairs three RTL faults of release 1.1
+and holds both speed grades laid out anew from the repaired RTL. Its
+clean-checkout sign-off runs of both grades, release-1.2-1175 and
+release-1.2-1300, are recorded in runs/repairs-1.2.rst with the repairs and
+the layout runs. The commits after it only record runs and their results.
+
 Release 1.1
 -----------
 

@@ -85,3 +85,15 @@ ci-6,all,CI on a clean clone with an empty HOME (17 min 52 s; passed),,,,,,,,712
 release-1.1-1300,all,make signoff GRADE=1300 from a clean checkout (2 h 12 min; engine SIGNOFF PASS; top SIGNOFF OPEN with the four listed bench items),25.5,0.0,1.95,0,0,,,07344cc
 release-1.1-1175,all,make signoff from a clean checkout (first stopped by the machine's memory in the top's sign-off; run again in the same build: SIGNOFF PASS at both levels in 1 h 34 min),44.2,0.0,0.49,0,0,,,07344cc
 top-1300-release,scu,signoff run --release on the 1.3 GHz top (SIGNOFF FAIL: bench; coverage; mutants; gatesim; 95 min),25.5,0.0,1.95,,,,,d163991
+engine-place-7,scu_engine,placement of the repaired RTL (flow's extraction; final +19.2 ps setup at SS and +5.3 ps hold at FF),-6.9,-8.7,,,,,71273,a310203
+top-place-22,scu,placement of the repaired RTL (flow's extraction; final +28.0 ps setup at SS and +2.2 ps hold at FF in both modes after the ECO's delay chains of 9535904),7.8,0.0,,,,,,84cdce4
+engine-signoff-5,scu_engine,whole sign-off with --record (SIGNOFF PASS; 28 passed; 65.2 mW; IR 0.466%),25.1,0.0,7.2,0,0,10838,71273,84cdce4
+engine-1300-signoff-3,scu_engine,whole sign-off of the 1.3 GHz engine with --record (SIGNOFF PASS; 29 passed; 10026 cells swapped; 70.5 mW; IR 0.516%),15.4,0.0,6.5,0,0,10838,71273,84cdce4
+top-signoff-5,scu,whole sign-off (stopped in DRC with 26 groups passed after CI found the PLL corridor fault of the ECO),,,,,,,,4b7b738
+top-1300-signoff-3,scu,whole sign-off of the 1.3 GHz top (stopped in DRC with 26 groups passed after CI found the PLL corridor fault of the ECO),,,,,,,,4b7b738
+ci-7,all,CI on a clean clone with an empty HOME (failed: check-pll-layout; an ECO delay cell routed over the PLL ring),,,,,,,,4b7b738
+ci-8,all,CI on a clean clone with an empty HOME (23 min 48 s; passed),,,,,,,,c075962
+release-1.2-1175,all,make signoff from a clean checkout with --record (2 h 26 min; SIGNOFF PASS at both levels; flat +26.38 ps SS and +0.03 ps FF; insertion 527.6 ps; skew 92.3 ps),35.1,0.0,0.06,0,0,6773,31705,c075962
+release-1.2-1300,all,make signoff GRADE=1300 from a clean checkout with --record (2 h 27 min; SIGNOFF PASS at both levels; flat +14.95 ps SS and +1.23 ps FF; insertion 499.6 ps; skew 96.2 ps),31.9,0.0,1.26,0,0,6749,31698,c075962
+handoff-5,scu,make handoff and make handoff-compare on release-1.2-1175 (28 files; AHB and ring within 0.9 ps),35.1,,,,,,,c075962
+handoff-1300-2,scu,make handoff GRADE=1300 and make handoff-compare on release-1.2-1300 (28 files; AHB and ring within 0.9 ps),31.9,,,,,,,c075962
