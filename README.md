@@ -136,6 +136,12 @@ it:
   request a `RUN`, so the mutant only repeats tokens that nothing reads, and
   no test can catch it (reasoned from the RTL, not proved), within the 70%
   bar;
+- not measured again on release 1.2's layouts: the integration notes'
+  figures that name release 1.0's runs (the PLL pins' and the model's clock
+  arcs from flat-5 and handoff-3, the ring's hold with an ideal driver),
+  and the Specification's figure of about 500 ps between the core and
+  reference trees in shift; `signoff run --release` was not run on the new
+  layouts;
 - the sign-off configurations of the 1.3 GHz grade include the locked
   limits, but the lock check names no limits file for their names, so
   that inclusion is seen in the files only;
