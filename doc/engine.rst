@@ -264,8 +264,9 @@ Rate
 ----
 
 While a command's data is resident, an engine makes one co-iteration step per
-cycle within an inner fiber. With every coordinate matching, that is one matched
-coordinate and one multiply-accumulate per lane in every cycle.
+cycle within an inner fiber of a reduce ``RUN``. With every coordinate matching,
+that is one matched coordinate and one multiply-accumulate per lane in every
+cycle.
 
 ``MATCH_SPAN`` counts the cycles from the first matched coordinate of a ``RUN``
 to its last, both included, taken where the co-iteration unit issues them, so
@@ -275,11 +276,11 @@ equal to the number of inner steps from the first match to the last, both
 included. This is ``IDEAL_SPAN`` in the test cases.
 
 With every coordinate matching, a fiber boundary costs no cycle, and
-``MATCH_SPAN`` equals ``IDEAL_SPAN``, when every inner fiber of the ``RUN`` has
-5 or more coordinates, or 8 or more with ``repeat`` = 1 or 2. The repeated root
-fiber is read again for every outer result, and where its two segment entries
-lie in different 64-bit words, these reads compete with its coordinate reads
-for the SRAM port. Shorter fibers can lose cycles at their boundaries,
+``MATCH_SPAN`` equals ``IDEAL_SPAN``, when every inner fiber of a reduce ``RUN``
+has 5 or more coordinates, or 8 or more with ``repeat`` = 1 or 2. The repeated
+root fiber is read again for every outer result, and where its two segment
+entries lie in different 64-bit words, these reads compete with its coordinate
+reads for the SRAM port. Shorter fibers can lose cycles at their boundaries,
 depending on where their entries lie in the words. These lengths were found by
 simulating the RTL over every segment and coordinate alignment of both inner
 scanners. In any other ``RUN``, ``MATCH_SPAN`` is at least ``IDEAL_SPAN`` and

@@ -671,15 +671,16 @@ Rate
 ----
 
 While a command's data is resident, each engine makes one co-iteration step
-per cycle, which is one matched coordinate and one multiply-accumulate per lane
-per cycle when every coordinate matches. The target is 990 permille, measured
-inside one resident reduce ``RUN`` on every engine with inner fibers of 16 or
-more matches. The testbench of the top prints
+per cycle within an inner fiber of a reduce ``RUN``, which is one matched
+coordinate and one multiply-accumulate per lane per cycle when every coordinate
+matches. The target is 990 permille, measured inside one resident reduce
+``RUN`` on every engine with inner fibers of 16 or more matches. The testbench
+of the top prints
 ``FIGURE match_rate_permille N``, 1000 times the matched coordinates divided by
 the sum over engines of the cycles from each engine's first match to its last.
 The bounds that loads, drains, write-each commands, the bank port and AXI
 place on the rate outside that window are derived in *Engine operation*,
-section "Rate". The rate is not measured in a recorded run yet.
+section "Rate".
 
 Floorplan
 ---------
