@@ -60,6 +60,7 @@ layouts the release runs rebuilt byte for byte), and the release runs
 release-1.2-1175 and release-1.2-1300 (commit c075962), whose `make
 signoff` gave the top's sign-off, flat timing and the PLL check. The RTL is
 frozen at commit 84cdce4 ([runs/rtl-freeze.rst](runs/rtl-freeze.rst)).
+Commits after c075962 change only documents, run records and this README.
 
 | Target | Limit | 1.175 GHz grade | 1.3 GHz grade | Runs (1.175, 1.3) |
 |---|---|---|---|---|
