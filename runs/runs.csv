@@ -93,6 +93,7 @@ top-signoff-5,scu,whole sign-off (stopped in DRC with 26 groups passed after CI 
 top-1300-signoff-3,scu,whole sign-off of the 1.3 GHz top (stopped in DRC with 26 groups passed after CI found the PLL corridor fault of the ECO),,,,,,,,4b7b738
 ci-7,all,CI on a clean clone with an empty HOME (failed: check-pll-layout; an ECO delay cell routed over the PLL ring),,,,,,,,4b7b738
 ci-8,all,CI on a clean clone with an empty HOME (23 min 48 s; passed),,,,,,,,c075962
+ci-9,all,CI on a clean clone with an empty HOME (18 min 49 s; passed),,,,,,,,5811da5
 release-1.2-1175,all,make signoff from a clean checkout with --record (2 h 26 min; SIGNOFF PASS at both levels; flat +26.38 ps SS and +0.03 ps FF; insertion 527.6 ps; skew 92.3 ps),35.1,0.0,0.06,0,0,6773,31705,c075962
 release-1.2-1300,all,make signoff GRADE=1300 from a clean checkout with --record (2 h 27 min; SIGNOFF PASS at both levels; flat +14.95 ps SS and +1.23 ps FF; insertion 499.6 ps; skew 96.2 ps),31.9,0.0,1.26,0,0,6749,31698,c075962
 handoff-5,scu,make handoff and make handoff-compare on release-1.2-1175 (28 files; AHB and ring within 0.9 ps),35.1,,,,,,,c075962
